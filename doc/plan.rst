@@ -1,0 +1,274 @@
+Majorca-RS specification
+========================
+
+Majorca-RS is one quadrant of the ring interconnect of a 32-core server
+processor, built in ASAP7 for a 1.2 GHz ring clock. The quadrant holds four
+ring stops and one bridge stop on one ring, and a registered link from the
+bridge to the mirror quadrant on the other ring. The chip places eight copies,
+four on each ring. This document is the specification: protocol, units,
+registers, floorplan, clocking and the budgets derived from them. Port and
+register tables that verification works from are in the interface document
+(Majorca-RS interface).
+
+Ring and stop numbering
+-----------------------
+
+Each ring has 24 stops (``RING_STOPS``), numbered 0 to 23 in the eastbound
+direction. Quadrant ``q`` owns stops ``6q`` to ``6q+4`` in the order stop 0,
+stop 1, bridge, stop 2, stop 3. Stop ``6q+5`` is a memory-controller or I/O
+stop outside the quadrant. The bridge stops of a ring are therefore 2, 8, 14
+and 20.
+
+A node is named by six bits: the ring number in bit 5 and the stop number in
+bits 4 to 0. The quadrant reads its ring and base stop from ``strap_ring``
+and ``strap_base``. The top registers the straps every cycle, with no reset,
+and sends each ring stop its node number on ``stop_id``:
+
+=========== ========== ==============
+Instance    Position   Stop number
+=========== ========== ==============
+u_stop0     0          base
+u_stop1     1          base + 1
+bridge      2          base + 2
+u_stop2     3          base + 3
+u_stop3     4          base + 4
+=========== ========== ==============
+
+Lanes and hop timing
+--------------------
+
+A ring has four lanes: the data layer and the address layer, each eastbound
+(``eb``, toward higher stop numbers) and westbound (``wb``). Every stop has
+one outgoing flit register per lane. A flit moves exactly one hop per cycle:
+the flit in a stop's outgoing register in cycle ``c`` is seen at the next
+stop's input in cycle ``c`` and, if passed on, sits in that stop's outgoing
+register in cycle ``c+1``. A flit on the ring is never stalled.
+
+Each lane carries these fields between stops:
+
+========= ===== =====================================================
+Field     Bits  Meaning
+========= ===== =====================================================
+valid     1     the slot holds a flit
+flit      320   data layer payload (256 data, 32 byte enables, 32 header)
+flit      80    address layer payload
+dest      6     final destination node (ring bit and stop)
+src       5     the stop that injected the flit on this ring
+eject     1     the receiving stop ejects this flit
+========= ===== =====================================================
+
+The payload is carried unchanged. The ejecting stop on this ring, the
+*target*, is ``dest[4:0]`` when ``dest[5]`` is this ring, and otherwise the
+bridge nearest to ``src``: ``bridge(s) = 6*floor(((s+1) mod 24)/6) + 2``.
+Each stop computes ``eject`` for the next stop when it registers a flit, so the
+receiving stop decides on a single bit. A stop ejects every flit whose
+``eject`` bit is set and passes every other flit unchanged.
+
+The direction of a flit is chosen at injection from the eastbound distance
+``d = (target - self) mod 24``: eastbound when ``d`` is 1 to 12, westbound
+(distance ``24 - d``) otherwise. A flit therefore travels at most 12 hops
+eastbound and 11 westbound. Flits from one source to one target on one layer
+take one lane and arrive in order. Nothing orders the two layers or the two
+directions.
+
+Tokens
+------
+
+Each lane has a token vector of 24 bits, one per stop, which travels against
+the flits one hop per cycle and is registered at every stop. Bit ``t`` set
+means that stop ``t`` promises one entry of its ejection buffer for that lane.
+
+Each cycle a stop forms its outgoing vector from the incoming one:
+
+* its own bit is the issue decision of its credit tracker for that lane;
+* bit ``t`` is cleared when the stop injects a flit with target ``t`` in that
+  cycle (the token is consumed, so each token admits at most one flit);
+* bit ``t`` is dropped when the stop lies at the token's reach from ``t``
+  (12 hops, or 3 hops when ``t`` is a bridge stop). The stop at the reach can
+  still use the token.
+
+With this timing a token that the credit tracker decides in cycle ``c``
+admits a flit from the stop ``k`` hops upstream that is ejected at the
+destination in cycle ``c + 2k`` exactly.
+
+Credit tracker
+~~~~~~~~~~~~~~
+
+Every ejection buffer (address, data, bridge egress) has a credit tracker
+with these state elements: occupancy, a 25-cycle history of issued tokens
+(``HISTORY``), the count of open promises, and a hold-off counter.
+
+* A token issued in cycle ``c`` has age ``a`` in cycle ``c + a``. Ages 1 to 25
+  are kept.
+* A flit ejected from distance ``k`` (from ``src`` and the lane direction)
+  releases the promise of age ``2k`` and adds one to occupancy. An arrival
+  whose history bit is clear still adds one to occupancy. This happens only in
+  the hold-off after reset.
+* A promise still open at age 25 lapses at the end of that cycle. An arrival
+  and a lapse in one cycle are both counted, the arrival first.
+* Occupancy drops by one for each flit that the tile, or the bridge's egress,
+  takes from the buffer.
+* A token is issued when the hold-off is over and occupancy plus open
+  promises is below the buffer depth (8 for address, 64 for data, 128 for the
+  bridge's data egress and 8 for its address egress).
+* Address trackers pace their tokens. When more than two promises are open
+  and a promise has lapsed unused within the last 25 cycles, at most one token
+  is issued in any three cycles. Tokens that are being used are not paced, so
+  an address stream between stops ``k`` hops apart runs at ``min(1, 8/2k)``
+  flits a cycle. Data trackers are never paced.
+* After reset each tracker issues no token for 25 cycles and counts arrivals
+  into occupancy, because tokens issued before the reset may still be in use.
+
+The data buffers are never limited by the history: at most 25 tokens can be
+open, against 64 entries. An address buffer of 8 holds a stream between stops
+``k`` hops apart to ``8/2k`` flits a cycle, which is the credit loop's limit at
+that depth; a 12-hop stream gets ``8/24``.
+
+Injection
+---------
+
+A stop injects on a lane in a cycle when all of these hold:
+
+* the lane's selected queue head is valid;
+* the slot is free: no flit arrives, or the arriving flit is ejected here;
+* the incoming token vector has the head's target bit set;
+* no slot-starvation bit of another stop is set in the incoming starvation
+  vector, or this stop is slot-starving itself;
+* the head does not yield to a reservation (below).
+
+The head carries its target as a one-hot vector, registered when the flit
+enters the queue, so the token test is an AND-OR of the incoming vector and no
+compare sits on the hop path.
+
+On the data layer an arbiter selects between the core write-request queue
+and the cache read-response queue of the direction, round robin: after an
+injection the other queue has priority, and a non-empty queue is selected over
+an empty one. The selection is made from registered state.
+
+Starvation and reservations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane of each stop has a wait counter, one bit wider than its threshold,
+that counts the cycles since the selected head became valid or last injected,
+and a flag that is set when the head sees its target's token. Both clear on
+injection.
+
+* When the counter exceeds the threshold and the flag is set, the stop is
+  *slot-starving*. It raises its own bit in the lane's slot-starvation vector,
+  which travels against the flits, is registered at every stop, and is
+  dropped 12 hops upstream. Upstream stops that see any bit set, and are not
+  slot-starving themselves, do not inject on that lane.
+* When the counter exceeds the threshold and the flag is clear, the stop
+  raises its head's target bit in the lane's reservation vector, which travels
+  with the flits and is dropped by the target. A stop that sees bit ``t`` set
+  in its incoming reservation vector passes tokens of ``t`` on, and so does
+  not inject toward ``t``, subject to its pass budget.
+* Pass budget: a waiting head ``k`` hops from its target passes at most
+  ``12 - k`` tokens of that target while reservations stand, then takes the
+  next one. The count is kept until the head injects. Without the budget two
+  reserving senders can take every token between them and starve a third
+  sender nearer the target.
+
+A full destination therefore holds back only the traffic bound for it. The
+threshold is programmable per stop and layer (8 bits). Its floor is 40
+cycles, above the longest idle token gap (25 cycles) plus the 12-hop reach, and
+a write below the floor stores the floor. The reset value is 64.
+
+Tile port
+---------
+
+The tile has three requesters, each a valid/ready channel with a destination
+node and a payload: core read requests (address layer), core write requests
+and cache read responses (data layer). A flit is accepted in a cycle where
+valid and ready are both high.
+
+Each channel has an input register. A flit in it moves to the injection queue
+of its requester and direction when that queue has room. Ready is high while
+the input register is empty or its flit moves in that cycle, so a channel
+stalls only when the queue its next flit needs is full. Each requester has one
+queue per direction (``INJECT_DEPTH`` entries, planned 3), six queues in all,
+and the two directions' heads inject independently.
+
+A destination is illegal, and the flit is dropped at the input register with
+a sticky error bit for that requester, when its stop number is 24 to 31, when
+it is the stop itself, or when it is a bridge stop (2, 8, 14 or 20) on either
+ring. Memory and I/O stops must apply the same check.
+
+Ejection
+--------
+
+Each tile stop ejects address flits into two 8-entry flop buffers, one per
+direction, and data flits into two 64-entry buffers, each made of five
+64x64 macros side by side. An ejected data flit is registered once before it
+is written. The tile's address and data outputs are valid/ready channels that
+take from the two directions' buffers in turn (round robin among non-empty
+buffers), through a two-entry skid register. Every endpoint must accept each
+ejected flit without waiting for another flit from the ring; freedom from
+protocol deadlock rests on that.
+
+Bridge
+------
+
+The bridge stop takes part in all four lanes like a ring stop. It ejects
+every flit whose target is the bridge (all of them for the other ring) into an
+egress queue per layer and direction: 128 entries in five 128x64 macros for
+data, 8 flop entries for address. Its tokens have a reach of 3 hops, so it
+serves the senders at most 3 hops away.
+
+The egress arbiter sends at most one data flit and one address flit a cycle
+on the link, choosing round robin between the two directions' queues, when it
+holds a credit for the ingress queue that the flit will enter at the mirror.
+That queue is chosen by the direction from the bridge to the flit's target,
+which the sender computes, since the mirror bridge has the same stop number.
+Link outputs and inputs are registered. With empty queues a flit leaves the
+bridge port at most 8 cycles after it reaches the bridge stop.
+
+Ingress flits from the link wait in four flop queues of 8 entries (layer and
+direction), then are injected like a tile's flits toward their target.
+
+Credits and link-up
+~~~~~~~~~~~~~~~~~~~
+
+The receiver grants credits, one pulse for each free ingress entry, on
+``bridge_credit_out`` (bit 0 data eastbound, 1 data westbound, 2 address
+eastbound, 3 address westbound). Each side drives ``bridge_link_up_out``.
+
+* After reset, a side keeps its link-up low for 16 cycles (the settle time)
+  and discards every flit and credit that arrives in that time. The settle
+  time exceeds the link's round trip including the far side's response, so
+  nothing that was sent before the far side saw the reset is kept.
+* A sender holds no credits while the far side's link-up is low, and sends
+  nothing.
+* A receiver grants credits only while both sides are up. When the far side
+  goes down it forgets its outstanding grants; when both are up again it grants
+  its free entries afresh. Flits and credits in flight across a reset are
+  lost, never doubled.
+
+Registers
+---------
+
+The register port is request/acknowledge on the ring clock. The requester
+holds ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` until
+``reg_ack`` is high for one cycle, with ``reg_rdata`` valid in that cycle for a
+read, and keeps ``reg_req`` low for at least one cycle after the ack. Address
+bits 9 to 7 select a slice: 0 for the quadrant, 1 to 4 for ``u_stop0`` to
+``u_stop3``. Other slices, and unused offsets, read as zero and ignore writes.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the quadrant port. The top synchronizes it and
+sends a registered reset to each partition and to the bridge, where it is used
+synchronously. A reset clears every queue and buffer and the ring registers,
+so flits in the quadrant's ring registers during a reset are lost. No port
+accepts a transfer while the logic behind it is in reset: every ready and
+valid output and ``reg_ack`` are low.
+
+Clock and test
+--------------
+
+There is one clock, ``clk``, the ring clock, timed as SDC clock ``ring_clk``
+in two modes: ``func`` at 833 ps and ``shift`` (scan shift) at 10 ns. Every
+flop is a scan flop, and clock gates are ICG cells behind ``clock_gate`` with
+their test enable on ``scan_en``. Each partition has 8 scan chains and the
+quadrant 16.
