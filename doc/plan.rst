@@ -272,3 +272,296 @@ in two modes: ``func`` at 833 ps and ``shift`` (scan shift) at 10 ns. Every
 flop is a scan flop, and clock gates are ICG cells behind ``clock_gate`` with
 their test enable on ``scan_en``. Each partition has 8 scan chains and the
 quadrant 16.
+
+Sizes
+-----
+
+The figures in this section are estimates from the widths above. The first
+synthesis replaces them, and the outline is derived again from the
+synthesized areas before RTL freeze.
+
+A ring stop's flops are counted in the table below. A data lane carries 333
+bits between stops and an address lane 93 (the field table in Lanes and hop
+timing). An injection queue entry keeps the payload, the destination and the
+24-bit one-hot target, so it is 110 bits on the address layer and 350 bits on
+the data layer.
+
+.. table:: Flops in one ring stop (estimate)
+
+   =============================== ==================================== ==========
+   Group                           Count                                Flops
+   =============================== ==================================== ==========
+   Outgoing flit registers         2 x 333 + 2 x 93                     852
+   Token, starve, reserve vectors  4 lanes x 3 x 24                     288
+   Tile input registers            87 + 327 + 327                       741
+   Injection queues                2 x INJECT_DEPTH x (110 + 350 + 350) 4,860
+   Address ejection buffers        2 x 8 x 80                           1,280
+   Data write registers            2 x 321                              642
+   Skid registers                  2 x 81 + 2 x 321                     804
+   Trackers, counters, registers                                        about 400
+   Total                                                                about 9,900
+   =============================== ==================================== ==========
+
+Each step of ``INJECT_DEPTH`` moves the count by 1,620 flops. The first
+estimate of about 7,100 scan flops (2,600 um2) counted the ring registers,
+the queues and the address buffers. The tile input registers, the data write
+registers, the skid registers and the one-hot targets add 2,619 to it. The
+first outline below was sized from that first estimate.
+
+The bridge region holds the bridge stop and the register block. The five
+macros of an egress queue hold the 320-bit flit and nothing else, so each
+entry's destination and the mirror's direction (7 bits) are kept in flops
+beside them.
+
+.. table:: Flops in the bridge region (estimate)
+
+   =============================== ==================================== ==========
+   Group                           Count                                Flops
+   =============================== ==================================== ==========
+   Ring registers and vectors      as a ring stop                       1,140
+   Data write registers            2 x 327                              654
+   Egress destinations             2 x 128 x 7                          1,792
+   Address egress queues           2 x 8 x 87                           1,392
+   Link registers                  2 x 419                              838
+   Ingress queues                  2 x 8 x 326 + 2 x 8 x 86 + 4 x 24    6,688
+   Credits, control, registers                                          about 400
+   Total                                                                about 12,900
+   =============================== ==================================== ==========
+
+The project's size estimate is 26,000 cells for each ring stop and 17,000 at
+the top, 121,000 in all. The top's flops alone come to three quarters of its
+figure, so we expect the top nearer 24,000 cells and the quadrant nearer
+128,000. Areas below take a scan flop as SDFHx1 (0.3645 um2) and every other
+cell as 0.087 um2 (an AOI22xp33).
+
+.. table:: Area against the first outline (estimate)
+
+   =============================== =================== =====================
+   Item                            Ring stop           Bridge region
+   =============================== =================== =====================
+   Cells                           26,000              about 24,000
+   Flops                           3,600 um2           4,700 um2
+   Macros                          10 x 8.36 x 28 um   10 x 8.36 x 33.6 um
+   Macro area                      2,340 um2           2,810 um2
+   Other cells                     1,400 um2           960 um2
+   Utilization target              54%                 52%
+   Area needed                     13,600 um2          16,300 um2
+   First outline                   122 x 100 um        117 x 100 um
+   Utilization in first outline    60%                 72%
+   =============================== =================== =====================
+
+The first outline (a die near 640 x 120 um) is therefore too small. A strip
+110 um tall, with ring stops of about 124 um and a bridge region of about
+150 um, holds these counts at the targets. That gives a die near 680 x 130 um,
+still about 5:1, and it leaves room for the bridge's macro row (Floorplan).
+
+Pin counts
+----------
+
+Each ring edge of a stop carries the four lanes, each with its flit group and
+three 24-bit vectors:
+
+.. table:: Signals on one ring edge
+
+   ========= =========== ========================= =======
+   Lane      Flit group  Token, starve, reserve    Signals
+   ========= =========== ========================= =======
+   eb_data   333         72                        405
+   wb_data   333         72                        405
+   eb_addr   93          72                        165
+   wb_addr   93          72                        165
+   Edge                                            1,140
+   ========= =========== ========================= =======
+
+The tile port has 88 signals for read requests, 328 each for write requests
+and read responses, 82 for address ejection and 322 for data ejection, 1,148
+in all. The south edge of a stop carries the register slice (74), ``stop_id``
+(6), ``rst_n`` and the scan ports (17), 98 signals. The clock pin is at the
+stop's centre (Clocking).
+
+Each edge puts its pins on two layers that cross it, M4 and M6 on the west
+and east edges and M3 and M5 on the north edge. The ring pins take every
+second track, so that they fit in the edge above the 28 um macro row. Each
+east-edge pin sits at the same height as the matching west-edge pin, so the
+next stop's pins face it across the channel.
+
+.. table:: Ring stop pins
+
+   ============== ====== ====== =========== ===========
+   Edge           Layer  Pins   Pitch       Edge used
+   ============== ====== ====== =========== ===========
+   West and east  M4     650    96 nm       62.4 um
+   West and east  M6     490    128 nm      62.7 um
+   North          M3     574    144 nm      82.7 um
+   North          M5     574    144 nm      82.7 um
+   South          M5     98     not tight   small
+   ============== ====== ====== =========== ===========
+
+The quadrant's west and east edges carry the same 1,140 signals at the heights
+of ``u_stop0`` and ``u_stop3``. Its north edge carries the four tile ports
+over their partitions and the bridge port (838 signals) at the centre, on M5
+and M7. The south centre carries the register port (77), the straps (6), the
+scan ports (33), ``rst_n`` and ``clk``, 118 signals.
+
+Floorplan
+---------
+
+The quadrant is a strip of about 5:1. From west to east it holds ``u_stop0``,
+``u_stop1``, the bridge region, ``u_stop2`` and ``u_stop3``. The four
+partitions have the same orientation, so the ring runs straight through and
+each channel between neighbours is crossed by straight wires. Channels hold
+only repeaters, port buffers and clock buffers, and none is wider than 12 um.
+Utilization counts standard cells with taps, plus macros, over a partition's
+core or over the bridge region.
+
+Inside a ring stop the ring datapath runs west to east through the middle,
+with the eastbound output registers at the east edge and the westbound ones at
+the west edge. The injection queues and the tile's output registers lie along
+the north edge under the tile port. The ten data macros stand in a row along
+the south edge, the eastbound buffer under the west half. They are placed in
+facing pairs, so each channel between a pair takes the pins of two macros
+(420 pins) and their hold buffers, and such a channel is at least 7 um wide.
+The row needs 10 x 8.36 + 5 x 7 = 118.6 um. Macros are only mirrored about
+the vertical axis, so their pins stay on a vertical edge, on M4.
+
+The bridge region holds the bridge logic, its ten 128x64 macros and the
+register block. Its macros follow the same facing-pair rule along the south
+edge, which needs the same 118.6 um. The south channel carries the clock trunk
+and the register bus to the four partitions.
+
+.. table:: Quadrant pins by interface
+
+   ======================== ====================================
+   Ports                    Place
+   ======================== ====================================
+   ``west_*``, ``east_*``   west and east edges, at the stops' pin heights
+   ``tile0_`` to ``tile3_`` north edge, above each partition
+   ``bridge_*``             north edge, centre
+   ``reg_*``, ``strap_*``   south edge, centre
+   ``clk``, ``rst_n``       south edge, centre
+   ``scan_*``               south edge, centre
+   ======================== ====================================
+
+Clocking
+--------
+
+``clk`` is distributed as one tree for both modes. The top's clock is a
+scripted H-tree from the port at the south centre to five taps, one for each
+partition and one for the bridge region. Its horizontal legs run on M6 in the
+south channel and its vertical legs on M7 over the partitions. Each vertical
+leg ends on a partition's clock pin at the partition's centre, on M6. The
+tree is symmetric about the middle of the strip and has matched buffers at
+every branch, and each partition builds its own tree from its pin. The bridge
+region's tree is built to the partitions' mean insertion delay.
+
+The neighbour quadrants and the memory stops are balanced to 595 ps, and the
+port budgets assume that their registers and ours are clocked together.
+Without padding our registers would land near 450 ps at SS (an estimate), so
+the root is padded to bring them near 570 ps. The 25 ps left below 595 ps
+covers the spread between corners and registers.
+
+.. table:: Clock targets
+
+   ======================================= ==================
+   Target                                  Value
+   ======================================= ==================
+   Insertion delay at SS, aim              near 570 ps
+   Insertion delay, any corner             at most 595 ps
+   Skew, flat across both levels           under 100 ps
+   Tap spread at SS and FF, extracted      within 15 ps
+   ======================================= ==================
+
+For hops through the bridge the two taps split at the root, so each side has
+about 157 ps of H-tree (at SS, an estimate) that the other does not share.
+No partition run sees that part of the tree, and the port budgets carry it.
+
+Port budgets
+------------
+
+The ring stop has one set of port budgets, and it must hold in all four
+placements. Budgets count from the mean clock arrival at the registers. A
+partition run gives each port path the period less the setup uncertainty,
+less its budget. A hop from one stop to the next joins two such halves into
+one path, timed flat, which also crosses the channel and sees the tap spread
+and the derate on the unshared H-tree. The two halves and these terms must fit
+in one period less the uncertainty, so the sum of the upstream output delay
+and the downstream input delay must be at least:
+
+.. table:: Hop budget at SS
+
+   ================================================== ==========
+   Term                                               ps
+   ================================================== ==========
+   Period                                             833
+   Setup uncertainty                                  -25
+   Tap spread                                         +15
+   5% derate on the unshared H-tree (2 x 0.05 x 157)  +16
+   Sum without the channel                            about 840
+   Channel between partitions (estimate)              +30
+   Required output plus input delay                   870
+   ================================================== ==========
+
+Through the bridge the unshared tree is longest, so these terms cover every
+hop. The bridge stop's own ring paths are held to the same budgets as a stop's.
+At the quadrant edge each stop delay must also be at least the specification's
+335 ps plus the channel to the die edge, 365 ps. We give the input side the
+larger share of the stop's own time, because the token select, the eject
+decision and the pass-or-inject select sit behind the inputs, while an output
+is a register and its buffers.
+
+.. table:: Ring stop port budgets
+
+   ================================================ ========= ========== =========
+   Ports                                            Input max Output max Input min
+   ================================================ ========= ========== =========
+   ``west_*``, ``east_*``                           400       470        0
+   ``tile_*``                                       400       400        0
+   ``reg_*``, ``stop_id``, ``rst_n``, ``scan_*``    450       450        0
+   ================================================ ========= ========== =========
+
+The ring budgets sum to 870 ps, and each is above 365 ps. The tile budgets are
+the specification's 375 ps at the quadrant edge plus about 25 ps for the north
+channel. The register slice, ``stop_id``, reset and scan ports are registered
+at both ends. Their sum of 900 ps leaves about 60 ps beyond a hop for the run
+of about 260 um along the south channel from the register block to the far
+stop.
+
+The input minimum delays cover hold between partitions at FF. The earliest
+that a launched bit can arrive, measured from the capturing register's clock,
+is the upstream clock-to-output less the clock terms that the partition run
+does not see:
+
+.. table:: Hold between partitions at FF
+
+   ============================================== ==========
+   Term                                           ps
+   ============================================== ==========
+   Upstream clock-to-output, minimum (SDFHx1)     about 30
+   Tap spread                                     -15
+   5% derate on the unshared H-tree               about -10
+   Earliest arrival                               about 5
+   ============================================== ==========
+
+This stays above zero, so every input minimum delay is 0, and each partition
+run fixes its own hold against that. Output minimum delays are 0 as well.
+
+IR drop budget
+--------------
+
+The static drop limit of 2.5% per rail is shared between the levels, since
+their drops add:
+
+.. table:: IR drop split
+
+   ============ ======= ==============================================
+   Level        Share   Covers
+   ============ ======= ==============================================
+   Ring stop    1.0%    rails and straps from the partition's M6 pins
+   Top          1.5%    M8 and M9 mesh from the bumps to those pins
+   ============ ======= ==============================================
+
+Each macro is taken to draw 2 mW, so a stop's macro row carries 20 mW through
+M4 pins and gets extra M5 straps. The power and IR runs read each macro's
+Liberty from a run-time copy without its internal power and add the 2 mW,
+because the macro's own Liberty overstates it. Bumps feed M9 at a pitch of
+50 um for each rail to start, and the drop sets the final pitch.
