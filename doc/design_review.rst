@@ -33,8 +33,9 @@ Ordinary operation
        a stream gets 8/24 flits a cycle.
      - serious
      - Address trackers pace their tokens once more than two promises are
-       open. The 8/2k rate between stops k hops apart is the limit of the
-       credit loop at a depth of 8 (Majorca-RS specification, Tokens).
+       open and tokens lapse unused. The rate of 8/(2k+1) between stops k hops
+       apart is the limit of the credit loop at a depth of 8 (Majorca-RS
+       specification, Tokens).
      - ``far_address``, ``workload``, ring protocol model
    * - O2
      - Starvation counted waits for a token. A memory stop that stopped

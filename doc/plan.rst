@@ -101,7 +101,8 @@ with these state elements: occupancy, a 25-cycle history of issued tokens
 * A token issued in cycle ``c`` has age ``a`` in cycle ``c + a``. Ages 1 to 25
   are kept.
 * A flit ejected from distance ``k`` (from ``src`` and the lane direction)
-  releases the promise of age ``2k`` and adds one to occupancy. An arrival
+  reaches the tracker one cycle later, through the registered eject, and then
+  releases the promise of age ``2k+1`` and adds one to occupancy. An arrival
   whose history bit is clear still adds one to occupancy. This happens only in
   the hold-off after reset.
 * A promise still open at age 25 lapses at the end of that cycle. An arrival
@@ -113,16 +114,19 @@ with these state elements: occupancy, a 25-cycle history of issued tokens
   bridge's data egress and 8 for its address egress).
 * Address trackers pace their tokens. When more than two promises are open
   and a promise has lapsed unused within the last 25 cycles, at most one token
-  is issued in any three cycles. Tokens that are being used are not paced, so
-  an address stream between stops ``k`` hops apart runs at ``min(1, 8/2k)``
-  flits a cycle. Data trackers are never paced.
+  is issued in any three cycles. Tokens that are being used are not paced.
+  Data trackers are never paced.
 * After reset each tracker issues no token for 25 cycles and counts arrivals
   into occupancy, because tokens issued before the reset may still be in use.
 
-The data buffers are never limited by the history: at most 25 tokens can be
-open, against 64 entries. An address buffer of 8 holds a stream between stops
-``k`` hops apart to ``8/2k`` flits a cycle, which is the credit loop's limit at
-that depth; a 12-hop stream gets ``8/24``.
+A buffer entry comes round again every ``2k+1`` cycles: ``2k`` from the
+token's decision to the flit's ejection, and one in the buffer before the tile
+takes it. An address buffer of 8 therefore holds a stream between stops ``k``
+hops apart to ``min(1, 8/(2k+1))`` flits a cycle when the tile drains every
+cycle. This is the credit loop's limit at that depth. A 12-hop stream gets
+``8/25`` (0.32) and a 4-hop stream one flit a cycle. The data buffers are never
+limited by the history, because at most 25 tokens can be open against 64
+entries.
 
 Injection
 ---------

@@ -1,0 +1,31 @@
+// Behavioural model of the fakeregfile_64x64 macro with its LEF pins
+//
+// A read of the word written in the same cycle returns the old word, and
+// rdata_out keeps its value in cycles without a read.
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
