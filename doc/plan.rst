@@ -173,6 +173,11 @@ injection.
   reserving senders can take every token between them and starve a third
   sender nearer the target.
 
+A stop acts on the starvation and reservation vectors one cycle after they
+arrive, from a register, to keep their 24-bit reductions off the hop path.
+Both vectors stand for many cycles at a time, so the extra cycle changes
+which flit waits only at the edges of a starvation episode.
+
 A full destination therefore holds back only the traffic bound for it. The
 threshold is programmable per stop and layer (8 bits). Its floor is 40
 cycles, above the longest idle token gap (25 cycles) plus the 12-hop reach, and

@@ -1,0 +1,28 @@
+# Majorca-RS ring-interconnect quadrant, RTL to GDS
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+export TMPDIR := /tmp
+
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+include flow/quadrant.mk
+include model/model.mk
+
+.PHONY: all ci function early check-floorplan test-model
+
+all: ring_stop-place quadrant-place
+
+# Testbench and design descriptions at both levels
+function:
+	signoff run signoff/ring_stop.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ring_stop.function
+	signoff run signoff/quadrant.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/quadrant.function
+
+# Reference model
+test-model:
+	python3 -m pytest -q tests
+
+# Continuous integration: the README's test command
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,72 @@
+# Majorca-RS quadrant, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# ring clock
+create_clock -name ring_clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The register-file macros have a typical view only, so they get twice the
+# derate of the cells that have a slow and a fast view.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# scan enable
+# The flow leaves scan_en free so that the scan paths get hold repair. Only a
+# sign-off session holds it low, because shift has a mode of its own.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets
+set outside [at_mean_arrival ring_clk]
+
+proc set_port_budget {pattern delay} {
+  global outside
+  set inputs [get_ports $pattern -filter "direction == input"]
+  set outputs [get_ports $pattern -filter "direction == output"]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $delay $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $delay $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# ring edges
+set_port_budget {west_* east_*} 335
+
+# tile ports
+set_port_budget tile* 375
+
+# bridge link to the mirror quadrant
+set_port_budget bridge_* 455
+
+# register port
+set_port_budget reg_* 415
+
+# straps and scan
+set_port_budget {strap_* scan_*} 415
+
+# asynchronous reset
+# rst_n reaches only the first stage of the reset synchronizer. It gets a
+# zero input delay, so that its path is clocked, a bound of the period less
+# the south-centre budget in place of that budget, and no hold check.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {833 - 415}] -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

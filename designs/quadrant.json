@@ -1,0 +1,80 @@
+{
+  "top": "quadrant",
+  "files": [
+    "rtl/majorca_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1r1w_64x64.sv",
+    "rtl/stop_datapath.sv",
+    "rtl/credit_tracker.sv",
+    "rtl/starvation_monitor.sv",
+    "rtl/inject_queue.sv",
+    "rtl/inject_arbiter.sv",
+    "rtl/address_eject.sv",
+    "rtl/data_eject.sv",
+    "rtl/ring_stop.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/reset_sync.sv",
+    "rtl/register_block.sv",
+    "rtl/bridge_egress.sv",
+    "rtl/bridge_ingress.sv",
+    "rtl/bridge_link.sv",
+    "rtl/bridge_stop.sv",
+    "rtl/quadrant.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "spec": "doc/plan.rst",
+  "model": "model/majorca_model.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "quadrant_tb",
+    "files": [
+      "tb/quadrant_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=tile_stall",
+      "+test=far_address",
+      "+test=near_streams",
+      "+test=starvation",
+      "+test=illegal_dest",
+      "+test=cross_stall",
+      "+test=quadrant_reset",
+      "+test=bridge_reset",
+      "+test=registers",
+      "+test=random +seed=1"
+    ]
+  },
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "ring_stop"
+  ],
+  "flow": {
+    "config": "flow/quadrant/config.mk",
+    "sdc": [
+      "constraints/quadrant_func.sdc"
+    ]
+  }
+}

@@ -1,0 +1,54 @@
+# ring_stop partition flow targets, run from the repository root
+
+FLOW_HOME ?= /opt/orfs/flow
+
+RING_STOP_WORK ?= $(CURDIR)/build/ring_stop
+RING_STOP_CONFIG := $(CURDIR)/flow/ring_stop/config.mk
+RING_STOP_RESULTS = $(RING_STOP_WORK)/results/asap7/ring_stop/base
+RING_STOP_CORES ?= 8
+
+# The platform's own list bans the scan flops and clock gates and is read after
+# config.mk, so ours replaces it here. DFFHQx4 is banned because it has no scan twin.
+RING_STOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+RING_STOP_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RING_STOP_CONFIG) \
+	WORK_HOME=$(RING_STOP_WORK) \
+	NUM_CORES=$(RING_STOP_CORES) \
+	DONT_USE_CELLS='$(RING_STOP_DONT_USE)' \
+	$(RING_STOP_ARGS)
+
+RING_STOP_OPENROAD = openroad -exit -no_init -threads $(RING_STOP_CORES)
+
+.PHONY: ring_stop-synth ring_stop-size ring_stop-place ring_stop-abstract ring_stop-check
+
+ring_stop-synth:
+	$(RING_STOP_MAKE) synth
+
+ring_stop-size: ring_stop-synth
+	RING_STOP_SYNTH_DB=$(RING_STOP_RESULTS)/1_synth.odb \
+	RING_STOP_SIZE_MK=$(RING_STOP_WORK)/ring_stop_size.mk \
+	$(RING_STOP_OPENROAD) flow/ring_stop/size.tcl
+
+ring_stop-place: ring_stop-size
+	$(RING_STOP_MAKE) place
+	RING_STOP_DB=$(RING_STOP_RESULTS)/3_place.odb \
+	RING_STOP_IMAGE=$(RING_STOP_WORK)/ring_stop_place.png \
+	openroad -python -exit flow/ring_stop/image.py
+
+# One session for the LEF, then one for each corner's Liberty
+ring_stop-abstract:
+	mkdir -p $(RING_STOP_WORK)/views
+	sed '/set_driving_cell/d' constraints/ring_stop_func.sdc > $(RING_STOP_WORK)/views/ring_stop_views.sdc
+	for corner in lef slow fast typical; do \
+		RING_STOP_DB=$(RING_STOP_RESULTS)/3_place.odb \
+		RING_STOP_VIEWS=$(RING_STOP_WORK)/views \
+		RING_STOP_CORNER=$$corner \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(RING_STOP_OPENROAD) flow/ring_stop/abstract.tcl || exit 1; \
+	done
+
+ring_stop-check:
+	RING_STOP_DB=$(RING_STOP_RESULTS)/3_place.odb \
+	RING_STOP_SETTINGS=$(RING_STOP_CONFIG) \
+	$(RING_STOP_OPENROAD) scripts/check_floorplan.tcl

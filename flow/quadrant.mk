@@ -1,0 +1,38 @@
+# Majorca-RS quadrant top level, through global placement
+
+QUADRANT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+QUADRANT_BUILD ?= $(QUADRANT_HOME)/build/quadrant
+QUADRANT_THREADS ?= 4
+
+# The platform appends scan flops and clock gates to its own list, so ours
+# goes on the command line. DFFHQx4 is barred because it has no scan twin.
+QUADRANT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+QUADRANT_ORFS = $(MAKE) --no-print-directory -C $(QUADRANT_BUILD) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(QUADRANT_HOME)/flow/quadrant/config.mk WORK_HOME=$(QUADRANT_BUILD) \
+	NUM_CORES=$(QUADRANT_THREADS) DONT_USE_CELLS='$(QUADRANT_DONT_USE)'
+
+QUADRANT_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/base
+QUADRANT_REPORTS = $(QUADRANT_BUILD)/reports/asap7/quadrant/base
+
+.PHONY: quadrant-synth quadrant-size quadrant-place quadrant-place-image
+
+quadrant-synth:
+	mkdir -p $(QUADRANT_BUILD)
+	$(QUADRANT_ORFS) synth
+
+quadrant-size: quadrant-synth
+	rm -f $(QUADRANT_BUILD)/quadrant_size.mk
+	QUADRANT_SYNTH_DB=$(QUADRANT_RESULTS)/1_synth.odb QUADRANT_SIZE_MK=$(QUADRANT_BUILD)/quadrant_size.mk \
+		openroad -exit -no_init -no_splash -threads $(QUADRANT_THREADS) $(QUADRANT_HOME)/flow/quadrant/size.tcl
+	cat $(QUADRANT_BUILD)/quadrant_size.mk
+
+quadrant-place: quadrant-size
+	$(QUADRANT_ORFS) 3_3_place_gp
+	cat $(QUADRANT_REPORTS)/3_quadrant_place.rpt
+
+quadrant-place-image:
+	QT_QPA_PLATFORM=offscreen QUADRANT_IMAGE_ODB=$(QUADRANT_RESULTS)/3_3_place_gp.odb \
+		QUADRANT_IMAGE=$(QUADRANT_REPORTS)/3_quadrant_place.png \
+		openroad -gui -exit -no_splash -threads $(QUADRANT_THREADS) $(QUADRANT_HOME)/flow/quadrant/place_image.tcl
+	test -s $(QUADRANT_REPORTS)/3_quadrant_place.png

@@ -1,0 +1,85 @@
+# Majorca-RS quadrant top level
+
+export DESIGN_NAME = quadrant
+export DESIGN_NICKNAME = quadrant
+export PLATFORM = asap7
+
+QUADRANT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+QUADRANT_FLOW := $(QUADRANT_HOME)/flow/quadrant
+
+# partition abstract, from the ring_stop flow
+RING_STOP_VIEWS ?= $(QUADRANT_HOME)/build/ring_stop/views
+RING_STOP_LEF ?= $(RING_STOP_VIEWS)/ring_stop.lef
+RING_STOP_LIB ?= $(firstword $(wildcard $(RING_STOP_VIEWS)/ring_stop_slow.lib $(RING_STOP_VIEWS)/ring_stop_SS.lib))
+
+ifeq ($(wildcard $(RING_STOP_LEF)),)
+$(error ring_stop abstract $(RING_STOP_LEF) is missing: build it with make ring_stop-abstract)
+endif
+ifeq ($(RING_STOP_LIB),)
+$(error no ring_stop Liberty view in $(RING_STOP_VIEWS))
+endif
+
+# synthesis
+# ring_stop comes from its Liberty view, so none of its own sources is read.
+export VERILOG_FILES ?= $(addprefix $(QUADRANT_HOME)/rtl/, \
+	majorca_pkg.sv \
+	quadrant.sv \
+	bridge_stop.sv \
+	bridge_link.sv \
+	bridge_egress.sv \
+	bridge_ingress.sv \
+	stop_datapath.sv \
+	credit_tracker.sv \
+	starvation_monitor.sv \
+	register_block.sv \
+	reset_sync.sv \
+	clock_gate.sv \
+	sram_1r1w_128x64.sv)
+export SDC_FILE = $(QUADRANT_HOME)/constraints/quadrant_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(RING_STOP_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(RING_STOP_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# floorplan
+# The strip is built from the partition's outline: stop 0 and stop 1, the
+# bridge region, stop 2 and stop 3 in one row, with channels in between.
+# QUADRANT_BRIDGE_WIDTH, the gap between u_stop1 and u_stop2, comes from the
+# synthesized area (flow/quadrant/size.tcl).
+-include $(WORK_HOME)/quadrant_size.mk
+export QUADRANT_EDGE_CHANNEL ?= 6.912
+export QUADRANT_CHANNEL ?= 6.912
+export QUADRANT_SOUTH_CHANNEL ?= 12.096
+export QUADRANT_NORTH_CHANNEL ?= 8.64
+export QUADRANT_MACRO_PIN_CHANNEL ?= 7.02
+
+ifneq ($(QUADRANT_BRIDGE_WIDTH),)
+RING_STOP_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(RING_STOP_LEF))
+QUADRANT_WIDTH := $(shell echo $(RING_STOP_SIZE) | awk '{printf "%.3f", 2 * $(QUADRANT_EDGE_CHANNEL) + 2 * $(QUADRANT_CHANNEL) + 4 * $$1 + $(QUADRANT_BRIDGE_WIDTH)}')
+QUADRANT_HEIGHT := $(shell echo $(RING_STOP_SIZE) | awk '{printf "%.3f", $(QUADRANT_SOUTH_CHANNEL) + $$2 + $(QUADRANT_NORTH_CHANNEL)}')
+export DIE_AREA = 0 0 $(QUADRANT_WIDTH) $(QUADRANT_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN {printf "%.3f %.3f", $(QUADRANT_WIDTH) - 1.08, $(QUADRANT_HEIGHT) - 1.08}')
+endif
+export FOOTPRINT_TCL = $(QUADRANT_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(QUADRANT_HOME)/flow/scripts/scan_swap.tcl
+# All macros are placed by the floorplan script, so the macro placer finds
+# nothing to do. Its halo check still needs to pass on the partitions.
+export MACRO_PLACE_HALO = 1.08 1.08
+export QUADRANT_ROW_HALO = 1.08
+export MACRO_ROWS_HALO_X = $(QUADRANT_ROW_HALO)
+export MACRO_ROWS_HALO_Y = $(QUADRANT_ROW_HALO)
+export PDN_TCL = $(QUADRANT_FLOW)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(QUADRANT_FLOW)/bridge_region.tcl
+export POST_GLOBAL_PLACE_TCL = $(QUADRANT_FLOW)/place_report.tcl

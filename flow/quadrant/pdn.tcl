@@ -1,0 +1,110 @@
+# Quadrant power grid: rails and M5 straps for the top's cells, mesh on M8/M9
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M8 straps lie over the partition's M6 supply pins. Their pitch and
+# offset are taken from the pins of the placed u_stop copies, so they follow
+# the abstract.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stop {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ring_stop"} {
+    set stop $inst
+    break
+  }
+}
+if {$stop eq {}} {
+  utl::error FLW 961 "no ring_stop instance for the M8 straps"
+}
+
+set supply_rows {}
+foreach iterm [$stop getITerms] {
+  set net [[$iterm getMTerm] getName]
+  if {$net ni {VDD VSS}} {
+    continue
+  }
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M6"} {
+        set centre [expr {([$shape yMin] + [$shape yMax]) / 2 + [lindex [$stop getLocation] 1]}]
+        lappend supply_rows [list $centre $net]
+      }
+    }
+  }
+}
+set vdd_rows {}
+set vss_rows {}
+foreach row [lsort -unique -integer -index 0 $supply_rows] {
+  lassign $row centre net
+  if {$net eq "VDD"} {
+    lappend vdd_rows $centre
+  } else {
+    lappend vss_rows $centre
+  }
+}
+if {[llength $vdd_rows] < 2 || [llength $vss_rows] < 1} {
+  utl::error FLW 962 "ring_stop has too few M6 supply pins for the M8 straps"
+}
+
+set strap_pitch [expr {double([lindex $vdd_rows 1] - [lindex $vdd_rows 0]) / $dbu}]
+set vdd_row [expr {double([lindex $vdd_rows 0]) / $dbu}]
+set vss_row [expr {double([lindex $vss_rows 0]) / $dbu}]
+set vss_shift [expr {fmod($vss_row - $vdd_row + $strap_pitch, $strap_pitch)}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+
+# M8 straps stay under 0.5 um wide, where the spacing table asks for only
+# 0.04 um, because a partition's VDD and VSS rows may lie 0.384 um apart.
+# Rows that close get straps that meet at their midpoint, each still
+# covering its own row. The nearer VSS row decides which strap comes first.
+set m8_width 0.48
+set m8_spacing 0.04
+if {$vss_shift <= $strap_pitch / 2} {
+  set gap $vss_shift
+  set lower $vdd_row
+  set m8_first POWER
+} else {
+  set gap [expr {$strap_pitch - $vss_shift}]
+  set lower [expr {$vdd_row - $gap}]
+  set m8_first GROUND
+}
+if {$gap >= $m8_width + $m8_spacing} {
+  set m8_spacing [expr {$gap - $m8_width}]
+  set m8_bottom [expr {$lower - $m8_width / 2}]
+} else {
+  set m8_bottom [expr {$lower + $gap / 2 - $m8_spacing / 2 - $m8_width}]
+}
+set m8_offset [expr {fmod($m8_bottom - $core_bottom + 2 * $strap_pitch, $strap_pitch)}]
+utl::info FLW 963 "M8 straps: width $m8_width, pitch $strap_pitch, offset $m8_offset"
+
+# rails and straps of the top's cells
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
+
+# mesh
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch \
+  -offset $m8_offset -starts_with $m8_first
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# The top has no M6 straps of its own: with them, pdngen found the channels
+# between partitions unrepairable (PDN-0179). Its cells reach M8 by stacked
+# vias from the M5 straps. Vias above M6 need a wider cut pitch than
+# pdngen's default to pass the V6 and V8 spacing rules.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+define_pdn_grid -macro -cells ring_stop -name partition -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partition -layers {M6 M8} -cut_pitch {0.078 0.078}
+
+# bridge macros, supply pins on M4
+define_pdn_grid -macro -cells fakeregfile_128x64 -name macro -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macro -layers {M4 M5}

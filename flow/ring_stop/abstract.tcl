@@ -1,0 +1,26 @@
+# ring_stop views for the top: the LEF abstract, or the Liberty model of one corner
+
+set corner $::env(RING_STOP_CORNER)
+set views $::env(RING_STOP_VIEWS)
+set platform $::env(PLATFORM_DIR)
+
+if {$corner eq "lef"} {
+    read_db $::env(RING_STOP_DB)
+    write_abstract_lef -bloat_occupied_layers $views/ring_stop.lef
+    exit
+}
+
+# One corner a session, so that no view takes another corner's delays
+set tag [dict get {slow SS fast FF typical TT} $corner]
+set libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${tag}_nldm_{211120,220122,220123}.lib*]]
+foreach library $libraries { read_liberty $library }
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+read_db $::env(RING_STOP_DB)
+
+# The SDC of the views has no set_driving_cell, which would add the clock
+# port's driver to every arc of the model.
+read_sdc $views/ring_stop_views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ring_stop_$corner -cell_name ring_stop $views/ring_stop_$corner.lib

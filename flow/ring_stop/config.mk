@@ -1,0 +1,53 @@
+# ring_stop partition, OpenROAD-flow-scripts on ASAP7
+
+RING_STOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+RING_STOP_FLOW := $(RING_STOP_ROOT)/flow
+
+export DESIGN_NAME = ring_stop
+export DESIGN_NICKNAME = ring_stop
+export PLATFORM = asap7
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(RING_STOP_ROOT)/rtl/, \
+	majorca_pkg.sv \
+	ring_stop.sv \
+	stop_datapath.sv \
+	inject_queue.sv \
+	inject_arbiter.sv \
+	credit_tracker.sv \
+	starvation_monitor.sv \
+	address_eject.sv \
+	data_eject.sv \
+	clock_gate.sv \
+	sram_1r1w_64x64.sv)
+export SDC_FILE = $(RING_STOP_ROOT)/constraints/ring_stop_func.sdc
+export RING_STOP_SCAN_EN_FREE = 1
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# DONT_USE_CELLS comes on make's command line (flow/flow.mk), because the
+# platform overwrites any value set here and bans the scan flops and clock gates.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# DIE_AREA and CORE_AREA come from the synthesized area (flow/ring_stop/size.tcl).
+-include $(WORK_HOME)/ring_stop_size.mk
+export POST_FLOORPLAN_TCL = $(RING_STOP_FLOW)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RING_STOP_FLOW)/ring_stop/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(RING_STOP_FLOW)/ring_stop/pdn.tcl
+export POST_PDN_TCL = $(RING_STOP_FLOW)/ring_stop/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(RING_STOP_FLOW)/scripts/scan_stitch.tcl

@@ -1,0 +1,91 @@
+# Stitch the scan flops into chains by location, each ending in a lockup latch
+
+# The flops are ordered along a serpentine of horizontal bands from the south
+# edge up, and the order is cut into equal chains. SDFH has QN only, so every
+# stage inverts the shifted data.
+set chains 8
+set band [expr {2.7 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+proc port {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { utl::error FLW 931 "scan stitch: no port $name" }
+    return $bterm
+}
+
+# Remove what drove a port before it was taken over: buffers and ties left without loads
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads > 0 || $driver eq "NULL"} return
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|TIE|INV)} $master]} return
+        set upstream "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set upstream [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Serpentine order of the placed scan flops
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key [$inst getName] $inst]
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+set count [llength $flops]
+if {$count < $chains} { utl::error FLW 932 "scan stitch: only $count scan flops" }
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+
+    # Head on scan_in
+    set scan_in [port $block "scan_in\[$chain\]"]
+    if {[$scan_in getNet] eq "NULL"} { $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
+    set shift_net [$scan_in getNet]
+
+    # Flop to flop through QN
+    for {set i $first} {$i <= $last} {incr i} {
+        set flop [lindex $flops $i 3]
+        [$flop findITerm SI] connect $shift_net
+        set output [$flop findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+        }
+        set shift_net [$output getNet]
+    }
+
+    # Lockup latch on the last flop's clock, placed beside it
+    set tail [lindex $flops $last 3]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+    [$latch findITerm D] connect $shift_net
+    [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+    lassign [$tail getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+
+    # Tail on scan_out, which the RTL ties low until now
+    set scan_out [port $block "scan_out\[$chain\]"]
+    set old_net [$scan_out getNet]
+    if {$old_net ne "NULL"} { $scan_out disconnect }
+    set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $scan_out connect $out_net
+    [$latch findITerm Q] connect $out_net
+    if {$old_net ne "NULL"} { remove_dead_drivers $old_net }
+
+    utl::info FLW 933 "scan stitch: chain $chain has [expr {$last - $first + 1}] flops"
+}

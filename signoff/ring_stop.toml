@@ -1,0 +1,65 @@
+# Ring-stop partition, hardened once and placed four times
+include = "signoff/ring_stop.limits.toml"
+design = "designs/ring_stop.json"
+
+[files]
+synth = "build/ring_stop/results/asap7/ring_stop/base/1_2_yosys.v"
+odb = "build/ring_stop/results/asap7/ring_stop/base/6_final.odb"
+gds = "build/ring_stop/results/asap7/ring_stop/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_stop_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_stop_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Partition port budgets, one set for all four placements (Majorca-RS
+# specification, Port budgets)
+[[timing.port]]
+name = ["west_*", "east_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "tile_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Only the testbench's surroundings use it: the quadrant's bridge queues
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
