@@ -124,7 +124,8 @@ token's decision to the flit's ejection, and one in the buffer before the tile
 takes it. An address buffer of 8 therefore holds a stream between stops ``k``
 hops apart to ``min(1, 8/(2k+1))`` flits a cycle when the tile drains every
 cycle. This is the credit loop's limit at that depth. A 12-hop stream gets
-``8/25`` (0.32) and a 4-hop stream one flit a cycle. The data buffers are never
+``8/25`` (0.32), a 4-hop stream ``8/9`` (0.89) and a stream of 3 hops or
+fewer one flit a cycle. The data buffers are never
 limited by the history, because at most 25 tokens can be open against 64
 entries.
 
@@ -154,22 +155,31 @@ Starvation and reservations
 
 Each lane of each stop has a wait counter, one bit wider than its threshold,
 that counts the cycles since the selected head became valid or last injected,
-and a flag that is set when the head sees its target's token. Both clear on
-injection.
+and a flag that is set when the head sees its target's token, even in a cycle
+where it yields. Both clear on injection, and the counter saturates. The data
+arbiter keeps its selection until that head injects, so the counted head never
+changes under the counter.
 
-* When the counter exceeds the threshold and the flag is set, the stop is
-  *slot-starving*. It raises its own bit in the lane's slot-starvation vector,
-  which travels against the flits, is registered at every stop, and is
-  dropped 12 hops upstream. Upstream stops that see any bit set, and are not
-  slot-starving themselves, do not inject on that lane.
-* When the counter exceeds the threshold and the flag is clear, the stop
-  raises its head's target bit in the lane's reservation vector, which travels
-  with the flits and is dropped by the target. A stop that sees bit ``t`` set
-  in its incoming reservation vector passes tokens of ``t`` on, and so does
-  not inject toward ``t``, subject to its pass budget.
+* When the counter exceeds the threshold, the stop raises its head's target
+  bit in the lane's reservation vector, which travels with the flits and is
+  dropped by the target. A stop that sees bit ``t`` set in its incoming
+  reservation vector passes tokens of ``t`` on, and so does not inject toward
+  ``t``, subject to its pass budget.
+* When, in addition, the flag is set, the stop is also *slot-starving*. It
+  raises its own bit in the lane's slot-starvation vector, which travels
+  against the flits, is registered at every stop, and is dropped 12 hops
+  upstream. Upstream stops that see any bit set, and are not slot-starving
+  themselves, do not inject on that lane.
+* A head that has seen one token and then lost every later one to a nearer
+  sender would, if it only slot-starved, hold back the stops upstream of it
+  and never the sender that takes its tokens. It therefore always reserves
+  once over its threshold. The protocol model of the stop pipeline found this
+  case (Majorca-RS protocol models).
 * Pass budget: a waiting head ``k`` hops from its target passes at most
   ``12 - k`` tokens of that target while reservations stand, then takes the
-  next one. The count is kept until the head injects. Without the budget two
+  next one. Every token of the target that arrives while a reservation for it
+  stands counts as passed, whether or not the slot was free. The count is kept
+  until the head injects. Without the budget two
   reserving senders can take every token between them and starve a third
   sender nearer the target.
 

@@ -1,0 +1,328 @@
+-- Majorca-RS stop injection pipeline: tokens, pacing, starvation, reservations
+
+const
+  STOPS: 6;
+  SENDERS: 3;            -- stops 0 to 2, 3 to 1 hops from the target
+  TARGET: 3;
+  REACH: 3;              -- token and starvation reach
+  HISTORY: 7;
+  DEPTH: 2;              -- address ejection buffer, 8 at full size
+  PACE_OPEN: 0;          -- pace above this many open promises, 2 at full size
+  PACE_GAP: 3;
+  PACE_ONLY_ON_LAPSE: true;
+  THRESHOLD: 11;         -- floor at this size, above HISTORY + REACH
+  PASS_BUDGET: true;
+  -- A head over its threshold reserves even after it has seen a token. With
+  -- false, as first specified, a nearer sender can starve it for good.
+  RESERVE_AFTER_TOKEN: true;
+  WAIT_BOUND: 26;        -- cycles, while the tile takes every cycle
+  OVERTAKE_BOUND: 9;     -- other injections to the target while a head waits
+  WARM: 24;              -- solo cycles before the stream rate is checked
+  WINDOW: 8;             -- longest credit loop, 2 * REACH + 2
+
+type
+  Stop: 0..STOPS - 1;
+  Sender: 0..SENDERS - 1;
+  Age: 1..HISTORY;
+  Wait: 0..WAIT_BOUND + 1;
+  Pass: 0..REACH - 1;
+  Slot: 1..WINDOW;
+  Overtake: 0..OVERTAKE_BOUND + 1;
+
+  Flit: record
+    valid: boolean;
+    src: Sender;
+  end;
+
+var
+  -- injection side of each sender stop
+  head: array [Sender] of boolean;
+  wait: array [Sender] of Wait;
+  seen: array [Sender] of boolean;
+  passed: array [Sender] of Pass;
+  overtaken: array [Sender] of Overtake;
+  stalled: array [Sender] of boolean;
+
+  -- outgoing ring registers of every stop
+  flit_out: array [Stop] of Flit;
+  token_out: array [Stop] of boolean;
+  starve_out: array [Stop] of array [Sender] of boolean;
+  reserve_out: array [Stop] of boolean;
+
+  -- credit tracker of the target's address buffer
+  history: array [Age] of boolean;
+  occupancy: 0..DEPTH;
+  quiet: 0..PACE_GAP - 1;
+  lapse_age: 0..HISTORY;
+
+  -- solo stream bookkeeping
+  solo: Sender;
+  solo_age: 0..WARM;
+  injected: array [Slot] of boolean;
+
+function Distance(a: Stop; b: Stop): 0..STOPS - 1;
+begin
+  return (b - a + STOPS) % STOPS;
+end;
+
+function Hops(s: Sender): 1..REACH;
+begin
+  return Distance(s, TARGET);
+end;
+
+function Budget(s: Sender): Pass;
+begin
+  return REACH - Hops(s);
+end;
+
+function Loop(s: Sender): Slot;
+begin
+  return 2 * Hops(s) + 2;
+end;
+
+function OpenPromises(): 0..HISTORY;
+var count: 0..HISTORY;
+begin
+  count := 0;
+  for a: Age do
+    if history[a] then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function Starving(s: Sender): boolean;
+begin
+  return head[s] & wait[s] > THRESHOLD & seen[s];
+end;
+
+function Reserving(s: Sender): boolean;
+begin
+  return head[s] & wait[s] > THRESHOLD & (RESERVE_AFTER_TOKEN | !seen[s]);
+end;
+
+startstate "after hold-off"
+begin
+  for s: Sender do
+    head[s] := false;
+    wait[s] := 0;
+    seen[s] := false;
+    passed[s] := 0;
+    overtaken[s] := 0;
+    stalled[s] := false;
+  end;
+  for x: Stop do
+    flit_out[x].valid := false;
+    undefine flit_out[x].src;
+    token_out[x] := false;
+    reserve_out[x] := false;
+    for s: Sender do starve_out[x][s] := false; end;
+  end;
+  for a: Age do history[a] := false; end;
+  occupancy := 0;
+  quiet := 0;
+  lapse_age := HISTORY;
+  solo := 0;
+  solo_age := 0;
+  for i: Slot do injected[i] := false; end;
+end;
+
+-- One firing is one ring clock. refill says whether each sender's queue
+-- presents a head in the next cycle, and tile_ready whether the tile takes
+-- from the target's buffer in this one.
+ruleset refill0: boolean; refill1: boolean; refill2: boolean;
+        tile_ready: boolean do
+rule "cycle"
+  true
+==>
+var
+  next_flit: array [Stop] of Flit;
+  next_token: array [Stop] of boolean;
+  next_starve: array [Stop] of array [Sender] of boolean;
+  next_reserve: array [Stop] of boolean;
+  next_head: array [Sender] of boolean;
+  next_wait: array [Sender] of Wait;
+  next_seen: array [Sender] of boolean;
+  next_passed: array [Sender] of Pass;
+  refill: array [Sender] of boolean;
+  inject: array [Sender] of boolean;
+  others: 0..SENDERS;
+  in_flit: Flit;
+  in_token: boolean;
+  in_reserve: boolean;
+  blocked: boolean;
+  open: 0..HISTORY;
+  issue: boolean;
+  paced: boolean;
+  arrival: boolean;
+  lapse: boolean;
+  count: 0..WINDOW;
+  active: 0..STOPS;
+begin
+  refill[0] := refill0;
+  refill[1] := refill1;
+  refill[2] := refill2;
+
+  -- token issue from registered state
+  open := OpenPromises();
+  paced := open > PACE_OPEN & quiet > 0
+           & (lapse_age < HISTORY | !PACE_ONLY_ON_LAPSE);
+  issue := occupancy + open < DEPTH & !paced;
+
+  -- sender stops
+  for s: Sender do
+    in_flit := flit_out[(s + STOPS - 1) % STOPS];
+    in_token := token_out[s + 1];
+    in_reserve := reserve_out[(s + STOPS - 1) % STOPS];
+
+    blocked := false;
+    for j: Sender do
+      if j != s & starve_out[s + 1][j] then blocked := true; end;
+    end;
+    if Starving(s) then blocked := false; end;
+
+    inject[s] := false;
+    next_passed[s] := passed[s];
+    if head[s] & !in_flit.valid & in_token & !blocked then
+      if !in_reserve then
+        inject[s] := true;
+      elsif !PASS_BUDGET then
+        inject[s] := false;
+      elsif passed[s] < Budget(s) then
+        next_passed[s] := passed[s] + 1;
+      else
+        inject[s] := true;
+      end;
+    end;
+
+    -- ring registers
+    next_flit[s] := in_flit;
+    if inject[s] then
+      next_flit[s].valid := true;
+      next_flit[s].src := s;
+    end;
+    next_token[s] := in_token & !inject[s] & Distance(s, TARGET) < REACH;
+    for j: Sender do
+      if j = s then
+        next_starve[s][j] := Starving(s);
+      else
+        next_starve[s][j] := starve_out[s + 1][j] & Distance(s, j) < REACH;
+      end;
+    end;
+    next_reserve[s] := in_reserve | Reserving(s);
+
+    -- wait counter, token flag and pass count
+    if inject[s] | !head[s] then
+      next_head[s] := refill[s];
+      next_wait[s] := 0;
+      next_seen[s] := false;
+      next_passed[s] := 0;
+    else
+      next_head[s] := true;
+      next_wait[s] := (wait[s] = WAIT_BOUND + 1 ? wait[s] : wait[s] + 1);
+      if stalled[s] & next_wait[s] > THRESHOLD + 1 then
+        -- past the threshold the exact count only matters to the bound
+        next_wait[s] := THRESHOLD + 1;
+      end;
+      next_seen[s] := seen[s] | in_token;
+    end;
+  end;
+
+  -- target stop: eject, drop reservations, forward starvation bits
+  in_flit := flit_out[TARGET - 1];
+  arrival := in_flit.valid;
+  if arrival then
+    assert history[2 * Hops(in_flit.src)] "arrival without a promise";
+    history[2 * Hops(in_flit.src)] := false;
+    assert occupancy < DEPTH "ejection buffer overflow";
+  end;
+  assert !flit_out[TARGET].valid & !flit_out[TARGET + 1].valid "flit passes its target";
+  for x := TARGET to STOPS - 1 do
+    next_flit[x].valid := false;
+    undefine next_flit[x].src;
+    next_token[x] := (x = TARGET & issue);
+    next_reserve[x] := false;
+    for j: Sender do
+      next_starve[x][j] := starve_out[(x + 1) % STOPS][j] & Distance(x, j) < REACH;
+    end;
+  end;
+
+  -- credit tracker
+  lapse := history[HISTORY];
+  for a := HISTORY to 2 by -1 do
+    history[a] := history[a - 1];
+  end;
+  history[1] := issue;
+  occupancy := occupancy + (arrival ? 1 : 0)
+               - (tile_ready & occupancy > 0 ? 1 : 0);
+
+  -- fairness bookkeeping
+  for s: Sender do
+    if inject[s] | !head[s] then
+      overtaken[s] := 0;
+      stalled[s] := false;
+    else
+      others := 0;
+      for j: Sender do
+        if j != s & inject[j] then others := others + 1; end;
+      end;
+      overtaken[s] := (overtaken[s] + others > OVERTAKE_BOUND
+                       ? OVERTAKE_BOUND + 1 : overtaken[s] + others);
+      stalled[s] := stalled[s] | !tile_ready;
+    end;
+  end;
+  if issue then
+    quiet := PACE_GAP - 1;
+  elsif quiet > 0 then
+    quiet := quiet - 1;
+  end;
+  if lapse then
+    lapse_age := 0;
+  elsif lapse_age < HISTORY then
+    lapse_age := lapse_age + 1;
+  end;
+
+  -- solo stream: one sender with a head every cycle and no other heads
+  active := 0;
+  for s: Sender do
+    if head[s] then active := active + 1; end;
+  end;
+  if active = 1 & head[solo] & tile_ready then
+    if solo_age < WARM then solo_age := solo_age + 1; end;
+    for i := WINDOW to 2 by -1 do
+      injected[i] := injected[i - 1];
+    end;
+    injected[1] := inject[solo];
+  else
+    solo := 0;
+    solo_age := 0;
+    for i: Slot do injected[i] := false; end;
+    for s: Sender do
+      if head[s] & active = 1 & tile_ready then solo := s; solo_age := 1; injected[1] := inject[s]; end;
+    end;
+  end;
+
+  flit_out := next_flit;
+  token_out := next_token;
+  starve_out := next_starve;
+  reserve_out := next_reserve;
+  head := next_head;
+  wait := next_wait;
+  seen := next_seen;
+  passed := next_passed;
+
+  -- checks on the new state
+  if solo_age = WARM then
+    count := 0;
+    for i: Slot do
+      if i <= Loop(solo) & injected[i] then count := count + 1; end;
+    end;
+    assert count >= DEPTH "solo stream slower than its credit loop";
+  end;
+end;
+end;
+
+invariant "bounded wait"
+  forall s: Sender do stalled[s] | wait[s] <= WAIT_BOUND end;
+
+invariant "bounded overtaking"
+  forall s: Sender do overtaken[s] <= OVERTAKE_BOUND end;

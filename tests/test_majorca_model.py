@@ -1,0 +1,99 @@
+"""Predictions of the Majorca-RS reference model for the testbench scenarios."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+MODEL_DIR = Path(__file__).resolve().parent.parent / "model"
+sys.path.insert(0, str(MODEL_DIR))
+
+import majorca_model as model  # noqa: E402
+
+
+def test_workload_rates():
+    figures = model.scenario_workload()
+    assert figures["lowest_stop_data_flits_per_cycle"] == pytest.approx(0.30, abs=0.03)
+    assert figures["lowest_stop_data_gbytes_per_s"] == pytest.approx(11.6, abs=1.2)
+    assert figures["lowest_stop_addr_flits_per_cycle"] == pytest.approx(0.20, abs=0.03)
+
+
+def test_bridge_latency_with_empty_queues():
+    figures = model.scenario_bridge_latency()
+    assert figures["data_cycles"] <= 8
+    assert figures["addr_cycles"] <= 8
+    assert figures == {"data_cycles": 4, "addr_cycles": 2}
+
+
+# The credit loop of an address buffer is 2k + 2 cycles, not 2k: the
+# arriving flit holds its entry until the cycle after its write, and the
+# tracker sees the free entry one cycle later.
+def test_address_stream_12_hops():
+    figures = model.scenario_stream12_addr()
+    assert figures["hops"] == 12
+    assert figures["flits_per_cycle"] == pytest.approx(8 / 26, abs=0.01)
+
+
+def test_address_stream_4_hops():
+    figures = model.scenario_stream4_addr()
+    assert figures["hops"] == 4
+    assert figures["flits_per_cycle"] == pytest.approx(8 / 10, abs=0.01)
+
+
+def test_data_stream_5_hops():
+    figures = model.scenario_stream5_data()
+    assert figures["hops"] == 5
+    assert figures["flits_per_cycle"] >= 0.98
+
+
+def test_three_senders_each_served():
+    figures = model.scenario_three_senders()
+    for stop, count in figures["flits"].items():
+        assert count >= 50, stop
+    for stop, wait in figures["longest_wait"].items():
+        assert wait <= 2 * model.THRESHOLD_RESET, stop
+
+
+def test_sticky_flag_starves_a_sender():
+    served = model.scenario_sticky_flag(reserve_after_token=False)
+    assert served["late_flits"][10] == 0
+    served = model.scenario_sticky_flag(reserve_after_token=True)
+    assert served["late_flits"][10] >= 300
+
+
+def test_tile_stall_holds_back_only_its_traffic():
+    figures = model.scenario_tile_stall()
+    assert figures["stalled_target_rate"] == 0.0
+    assert figures["other_target_rate"] >= 0.98
+    assert figures["stalled_target_rate_after"] >= 0.9
+
+
+# settle time, the far side's view of it, then a credit round trip
+LINK_OUTAGE_LIMIT = model.LINK_SETTLE + 12
+
+
+def test_short_bridge_reset():
+    figures = model.scenario_bridge_reset()
+    assert figures["rate_after"] >= 0.98
+    assert figures["ingress_rate_after"] >= 0.98
+    assert figures["outage_cycles"] <= LINK_OUTAGE_LIMIT
+    assert figures["lost"] <= 8
+
+
+def test_illegal_destinations_dropped():
+    figures = model.scenario_illegal_destination()
+    assert figures["errors"] == ["1:write_req", "3:read_req", "4:read_rsp"]
+    assert figures["injected"] == 1
+
+
+def test_quadrant_reset_in_mid_traffic():
+    figures = model.scenario_quadrant_reset()
+    assert figures["arrivals_in_hold_off"] > 0
+    assert figures["delivered_after"] > 100
+
+
+def test_command_line():
+    result = subprocess.run([sys.executable, str(MODEL_DIR / "majorca_model.py"), "--scenario", "bridge_latency"],
+                            capture_output=True, text=True, check=True, timeout=60)
+    assert "data_cycles: 4" in result.stdout
