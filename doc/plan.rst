@@ -205,7 +205,7 @@ Each channel has an input register. A flit in it moves to the injection queue
 of its requester and direction when that queue has room. Ready is high while
 the input register is empty or its flit moves in that cycle, so a channel
 stalls only when the queue its next flit needs is full. Each requester has one
-queue per direction (``INJECT_DEPTH`` entries, planned 3), six queues in all,
+queue per direction (``INJECT_DEPTH`` entries, set to 2), six queues in all,
 and the two directions' heads inject independently.
 
 A destination is illegal, and the flit is dropped at the input register with
@@ -313,15 +313,19 @@ the data layer.
    Outgoing flit registers         2 x 333 + 2 x 93                     852
    Token, starve, reserve vectors  4 lanes x 3 x 24                     288
    Tile input registers            87 + 327 + 327                       741
-   Injection queues                2 x INJECT_DEPTH x (110 + 350 + 350) 4,860
+   Injection queues                2 x INJECT_DEPTH x (110 + 350 + 350) 3,240
    Address ejection buffers        2 x 8 x 80                           1,280
    Data write registers            2 x 321                              642
    Skid registers                  2 x 81 + 2 x 321                     804
    Trackers, counters, registers                                        about 400
-   Total                                                                about 9,900
+   Total                                                                about 8,300
    =============================== ==================================== ==========
 
-Each step of ``INJECT_DEPTH`` moves the count by 1,620 flops. The first
+The table is for ``INJECT_DEPTH`` of 2. Each step of the depth moves the
+count by 1,620 flops. The first synthesis at the planned depth of 3 gave
+31,248 cells and 10,006 flops, against 26,000 cells planned, so the depth was
+set to 2, the nearest setting (generic synthesis then gives 8,483 flops). The
+first
 estimate of about 7,100 scan flops (2,600 um2) counted the ring registers,
 the queues and the address buffers. The tile input registers, the data write
 registers, the skid registers and the one-hot targets add 2,619 to it. The

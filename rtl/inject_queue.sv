@@ -2,7 +2,8 @@
 // head needs on the hop path already decoded: the one-hot target, the eject
 // bit for the first hop and the distance to the target. Entries are written
 // in place and the head is read through the read pointer, so a pop moves no
-// payload.
+// payload. Pop comes late from the hop path, so it is only registered in its
+// cycle and applied to the read pointer and count in the next one.
 module inject_queue
   import majorca_pkg::*;
 #(
@@ -36,10 +37,12 @@ module inject_queue
   localparam int COUNT_W = $clog2(INJECT_DEPTH + 1);
 
   logic [POINTER_W-1:0]  write_pointer;
+  logic [POINTER_W-1:0]  read_pointer_q;
+  logic [COUNT_W-1:0]    count_q;
+  logic                  popped_q;
+  logic                  room_q;
   logic [POINTER_W-1:0]  read_pointer;
   logic [COUNT_W-1:0]    count;
-  logic [COUNT_W-1:0]    count_kept;
-  logic [COUNT_W-1:0]    count_popped;
   logic [INJECT_DEPTH-1:0] entry_clk;
 
   logic [WIDTH-1:0]      entry_flit [INJECT_DEPTH];
@@ -52,25 +55,25 @@ module inject_queue
     return (pointer == POINTER_W'(INJECT_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // Pop comes late from the hop path, so it only selects between counts
-  // prepared from the early push.
-  assign count_kept = count + COUNT_W'(push);
-  assign count_popped = count_kept - 1'b1;
+  // pointers and count, with the last cycle's pop
+  assign read_pointer = popped_q ? advance(read_pointer_q) : read_pointer_q;
+  assign count = count_q - COUNT_W'(popped_q);
 
-  // pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+      popped_q <= 1'b0;
+      room_q <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= advance(read_pointer);
-      end
-      count <= pop ? count_popped : count_kept;
+      read_pointer_q <= read_pointer;
+      count_q <= count + COUNT_W'(push);
+      popped_q <= pop;
+      room_q <= pop || count + COUNT_W'(push) != COUNT_W'(INJECT_DEPTH);
     end
   end
 
@@ -104,7 +107,8 @@ module inject_queue
     assign entry_distance[e] = distance;
   end
 
-  assign room = count != COUNT_W'(INJECT_DEPTH);
+  // room feeds the tile's ready outputs, so it has its own register
+  assign room = room_q;
   assign head_valid = count != '0;
   assign head_flit = entry_flit[read_pointer];
   assign head_dest = entry_dest[read_pointer];

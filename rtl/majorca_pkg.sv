@@ -26,7 +26,7 @@ package majorca_pkg;
   localparam int DATA_EJECT_DEPTH = 64;
   localparam int BRIDGE_DATA_DEPTH = 128;
   localparam int BRIDGE_ADDR_DEPTH = 8;
-  localparam int INJECT_DEPTH = 3;
+  localparam int INJECT_DEPTH = 2;
   localparam int INGRESS_DEPTH = 8;
   localparam int LINK_SETTLE = 16;
 

@@ -2,9 +2,9 @@
 // three requesters and their injection queues, the ejection buffers, a
 // credit tracker and a starvation monitor per lane, and the register slice.
 // Everything that depends on the stop number (reach masks, neighbour numbers,
-// the bridge of each source) is derived from stop_id into registers, so the
-// hop path sees only registered constants. Arrays indexed by direction use
-// [0] for eastbound and [1] for westbound.
+// directions, the bridge of each source) is derived from stop_id into
+// registers, so the hop path sees only registered constants. Arrays indexed
+// by direction use [0] for eastbound and [1] for westbound.
 module ring_stop
   import majorca_pkg::*;
 (
@@ -141,6 +141,13 @@ module ring_stop
     return (target % QUADRANT_STOPS == BRIDGE_POSITION) ? BRIDGE_TOKEN_REACH : TOKEN_REACH;
   endfunction
 
+  // direction from one stop to another, westbound for more than 12 hops east
+  function automatic logic westbound_from(input int from, input int to);
+    int distance;
+    distance = (to + RING_STOPS - from) % RING_STOPS;
+    return distance == 0 || distance > RING_STOPS / 2;
+  endfunction
+
   function automatic logic bridge_stop(input logic [STOP_W-1:0] stop);
     logic found;
     found = 1'b0;
@@ -160,6 +167,8 @@ module ring_stop
   logic [STOP_W-1:0]     self_stop;
   logic [RING_STOPS-1:0] self_bit;
   logic [STOP_W-1:0]     bridge_self;
+  logic [RING_STOPS-1:0] westbound_to;
+  logic                  bridge_westbound;
   logic [STOP_W-1:0]     next_stop [2];
   logic [RING_STOPS-1:0] bridge_next [2];
   logic [RING_STOPS-1:0] token_keep [2];
@@ -192,6 +201,21 @@ module ring_stop
 
   assign ring = id_q[NODE_W-1];
   assign self_stop = id_q[STOP_W-1:0];
+
+  // The direction table is made from id_q, one cycle behind the others, to
+  // keep its decode off the stop_id input paths.
+  always_ff @(posedge clk) begin
+    bridge_westbound <= 1'b0;
+    westbound_to <= '0;
+    for (int t = 0; t < RING_STOPS; t++) begin
+      if (self_stop == STOP_W'(t)) begin
+        bridge_westbound <= westbound_from(t, bridge_of(t));
+        for (int u = 0; u < RING_STOPS; u++) begin
+          westbound_to[u] <= westbound_from(t, u);
+        end
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // Register slice
@@ -274,6 +298,7 @@ module ring_stop
   logic [REQUESTERS-1:0]  room_ahead;
   logic [REQUESTERS-1:0]  push [2];
   logic [REQUESTERS-1:0]  queue_room [2];
+  logic [31:0]            westbound_by_stop;
   logic [RING_STOPS-1:0]  push_target [REQUESTERS];
   logic [DISTANCE_W-1:0]  push_distance [REQUESTERS];
   logic [REQUESTERS-1:0]  push_eject;
@@ -295,19 +320,15 @@ module ring_stop
   assign tile_dest[WRITE_REQ] = tile_write_req_dest;
   assign tile_dest[READ_RSP] = tile_read_rsp_dest;
 
+  // stop numbers 24 to 31 are illegal, so their direction is never used
+  assign westbound_by_stop = {{(32 - RING_STOPS){1'b0}}, westbound_to};
+
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
-    logic [STOP_W-1:0] capture_target;
-    logic [STOP_W-1:0] capture_hops;
     logic [STOP_W-1:0] held_target;
     logic [STOP_W-1:0] held_hops;
     logic [NODE_W-1:0] dest_q;
     logic              illegal_q;
     logic              westbound_q;
-
-    // The illegal check and the direction are taken from the port, so the
-    // ready output depends only on flops.
-    assign capture_target = (tile_dest[r][NODE_W-1] == ring) ? tile_dest[r][STOP_W-1:0] : bridge_self;
-    assign capture_hops = hops(self_stop, capture_target);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -320,9 +341,12 @@ module ring_stop
     always_ff @(posedge input_clk[r]) begin
       dest_q <= tile_dest[r];
       illegal_q <= tile_dest[r][STOP_W-1:0] >= STOP_W'(RING_STOPS) || tile_dest[r] == id_q || bridge_stop(tile_dest[r][STOP_W-1:0]);
-      westbound_q <= capture_hops == '0 || capture_hops > STOP_W'(RING_STOPS / 2);
+      westbound_q <= (tile_dest[r][NODE_W-1] == ring) ? westbound_by_stop[tile_dest[r][STOP_W-1:0]] : bridge_westbound;
     end
 
+    // The direction is registered with the flit because ready depends on
+    // it. It is looked up in a table made from stop_id, so the tile inputs
+    // see a select and no arithmetic.
     assign held_dest[r] = dest_q;
     assign illegal[r] = illegal_q;
     assign westbound[r] = westbound_q;

@@ -1,4 +1,4 @@
-// One 64x64 register-file macro, write mask tied to all ones
+// One 64x64 register-file macro, write mask driven by the write enable to avoid tie cells
 module sram_1r1w_64x64 (
   input  logic        clk,
   input  logic        write_enable,
@@ -14,7 +14,7 @@ module sram_1r1w_64x64 (
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  ({64{write_enable}}),
     .rclk      (clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),

@@ -1,9 +1,11 @@
 // Starvation state of one lane's selected queue head. A wait counter, one bit
 // wider than the threshold, runs while the head waits, and a flag records
-// that the head has seen its target's token. Past the threshold the stop is
-// slot-starving if the flag is set and otherwise reserves the head's target.
+// that the head has seen its target's token. Past the threshold the stop
+// reserves the head's target, and is also slot-starving if the flag is set.
 // A head k hops from its target yields at most 12-k tokens to reservations,
-// counted until it injects.
+// counted until it injects. Inject arrives late from the ring inputs, so the
+// counters see it one cycle later through a register and read as zero in the
+// cycle after an injection.
 module starvation_monitor
   import majorca_pkg::*;
 #(
@@ -32,36 +34,50 @@ module starvation_monitor
   logic [THRESHOLD_W:0]  wait_q;
   logic                  seen_q;
   logic [DISTANCE_W-1:0] passed_q;
+  logic                  injected_q;
+  logic [THRESHOLD_W:0]  wait_count;
+  logic                  seen;
+  logic [DISTANCE_W-1:0] passed;
   logic                  over;
   logic [DISTANCE_W-1:0] pass_limit;
 
-  assign over = wait_q > {1'b0, threshold};
-  assign starving = over & seen_q;
-  assign reserve = {RING_STOPS{head_valid & over & ~seen_q}} & head_target;
+  // state as of this cycle
+  assign wait_count = injected_q ? '0 : wait_q;
+  assign seen = ~injected_q & seen_q;
+  assign passed = injected_q ? '0 : passed_q;
+
+  assign over = wait_count > {1'b0, threshold};
+  assign starving = over & seen;
+  
+  // A head that saw one token and lost every later one must still reserve,
+  // or the nearer sender taking its tokens is never held back.
+  assign reserve = {RING_STOPS{head_valid & over}} & head_target;
 
   // pass budget
   assign pass_limit = (head_distance < DISTANCE_W'(TOKEN_REACH)) ? DISTANCE_W'(TOKEN_REACH) - head_distance : '0;
-  assign budget_left = passed_q < pass_limit;
+  assign budget_left = passed < pass_limit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !head_valid || inject) begin
+    if (!rst_n) begin
+      injected_q <= 1'b0;
+    end else begin
+      injected_q <= inject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !head_valid) begin
       wait_q <= '0;
       seen_q <= 1'b0;
       passed_q <= '0;
     end else begin
-      if (wait_q != '1) begin
-        wait_q <= wait_q + 1'b1;
-      end
-      if (token_hit) begin
-        seen_q <= 1'b1;
-      end
-      if (token_hit && reserve_hit && budget_left) begin
-        passed_q <= passed_q + 1'b1;
-      end
+      wait_q <= (wait_count == '1) ? wait_count : wait_count + 1'b1;
+      seen_q <= seen | token_hit;
+      passed_q <= passed + DISTANCE_W'(token_hit && reserve_hit && budget_left);
     end
   end
 
   // a head never passes more tokens than its budget
-  assert property (@(posedge clk) disable iff (!rst_n) !head_valid || passed_q <= pass_limit);
+  assert property (@(posedge clk) disable iff (!rst_n) !head_valid || passed <= pass_limit);
 
 endmodule

@@ -1,9 +1,10 @@
 // Pass-or-inject stage and outgoing registers of one ring lane, used by the
 // ring stops and the bridge. The payload select depends only on whether the
 // slot is free, because the payload of an empty slot is never read, and the
-// token test drives nothing but the outgoing valid bit, the token vector and
-// the queue and monitor state. The eject bit for the next stop is computed
-// here, and the three vectors pass through the parent's registered masks.
+// token test drives only the outgoing valid bit and the queue and monitor
+// state. The starvation and reservation vectors are acted on one cycle after
+// they arrive, from registers, so that only the token test and the slot state
+// stand between the ring inputs and the inject decision.
 module stop_datapath
   import majorca_pkg::*;
 #(
@@ -72,6 +73,8 @@ module stop_datapath
   logic                  pass;
   logic                  starve_block;
   logic                  yield;
+  logic                  head_allowed;
+  logic                  claim;
   logic                  eject_next;
   logic [31:0]           bridge_next_by_src;
   logic [RING_STOPS-1:0] consumed;
@@ -81,6 +84,8 @@ module stop_datapath
   logic [RING_STOPS-1:0] token_q;
   logic [RING_STOPS-1:0] starve_q;
   logic [RING_STOPS-1:0] reserve_q;
+  logic                  starve_seen_q;
+  logic [RING_STOPS-1:0] reserve_seen_q;
   logic                  arrive_q;
   logic [STOP_W-1:0]     arrive_src_q;
   logic [WIDTH-1:0]      flit_q;
@@ -93,13 +98,29 @@ module stop_datapath
   assign pass = in_valid & ~in_eject;
   assign slot_free = ~pass;
 
+  // vectors seen in the previous cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_seen_q <= 1'b0;
+      reserve_seen_q <= '0;
+    end else begin
+      starve_seen_q <= |(in_starve & ~self_bit);
+      reserve_seen_q <= in_reserve & ~self_bit;
+    end
+  end
+
   // inject decision
-  assign token_hit = |(in_token & head_target);
-  assign reserve_hit = |(in_reserve & head_target);
-  assign starve_block = |(in_starve & ~self_bit) & ~starving;
+  assign reserve_hit = |(reserve_seen_q & head_target);
+  assign starve_block = starve_seen_q & ~starving;
   assign yield = reserve_hit & budget_left;
-  assign inject = head_valid & slot_free & token_hit & ~starve_block & ~yield;
-  assign consumed = {RING_STOPS{inject}} & head_target;
+  assign head_allowed = head_valid & ~starve_block & ~yield;
+  assign token_hit = |(in_token & head_target);
+  assign inject = head_allowed & slot_free & token_hit;
+
+  // The head's target is one-hot, so its token bit is taken exactly when the
+  // head may inject into a free slot, and the token test is not needed here.
+  assign claim = head_allowed & slot_free;
+  assign consumed = {RING_STOPS{claim}} & head_target;
 
   // eject bit for the next stop
   assign bridge_next_by_src = {{(32 - RING_STOPS){1'b0}}, bridge_next};
@@ -115,7 +136,7 @@ module stop_datapath
       reserve_q <= '0;
       arrive_q <= 1'b0;
     end else begin
-      valid_q <= pass | inject;
+      valid_q <= pass | (head_allowed & token_hit);  // pass | inject, without the slot term
       eject_q <= slot_free ? (head_valid & head_eject) : eject_next;
       token_q <= (in_token & token_keep & ~consumed) | ({RING_STOPS{issue}} & self_bit);
       starve_q <= (in_starve & starve_keep) | ({RING_STOPS{starving}} & self_bit);
@@ -167,5 +188,8 @@ module stop_datapath
 
   // a head is never injected toward this stop
   assert property (@(posedge clk) disable iff (!rst_n) !head_valid || (head_target & self_bit) == '0);
+
+  // the token register relies on a one-hot head target
+  assert property (@(posedge clk) disable iff (!rst_n) !head_valid || (head_target & (head_target - 1'b1)) == '0);
 
 endmodule
