@@ -217,6 +217,17 @@ module ring_stop
     end
   end
 
+  // Local reset
+  // The partition's logic is reset from this register, not from the port, so
+  // that the reset's fanout tree has a whole cycle and no port path starts at
+  // rst_n. Readies are held low by the same register while the logic is in
+  // reset.
+  logic running;
+
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
   // ------------------------------------------------------------------
   // Register slice
   // ------------------------------------------------------------------
@@ -249,7 +260,7 @@ module ring_stop
   assign threshold_write = (reg_wdata[THRESHOLD_W-1:0] < THRESHOLD_W'(THRESHOLD_FLOOR)) ? THRESHOLD_W'(THRESHOLD_FLOOR) : reg_wdata[THRESHOLD_W-1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       ack_q <= 1'b0;
       rdata_q <= '0;
       data_threshold <= THRESHOLD_W'(THRESHOLD_RESET);
@@ -273,7 +284,7 @@ module ring_stop
   assign error_clear = {REQUESTERS{access && reg_write && reg_addr == REG_OFFSET_W'(1)}} & reg_wdata[REQUESTERS-1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       error_q <= '0;
     end else begin
       error_q <= (error_q & ~error_clear) | error_set;
@@ -307,13 +318,7 @@ module ring_stop
   logic [DATA_W-1:0]      write_req_flit;
   logic [DATA_W-1:0]      read_rsp_flit;
   logic [REQUESTERS-1:0]  input_clk;
-  logic                   running;
 
-  // Ready is held low from the first reset edge until one cycle after reset,
-  // from a flop rather than from rst_n, so that no port path starts at rst_n.
-  always_ff @(posedge clk) begin
-    running <= rst_n;
-  end
 
   assign tile_valid = {tile_read_rsp_valid, tile_write_req_valid, tile_read_req_valid};
   assign tile_dest[READ_REQ] = tile_read_req_dest;
@@ -331,7 +336,7 @@ module ring_stop
     logic              westbound_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!running) begin
         held[r] <= 1'b0;
       end else if (tile_ready[r]) begin
         held[r] <= tile_valid[r];
@@ -475,7 +480,7 @@ module ring_stop
       .WIDTH (DATA_W)
     ) u_request_queue (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (running),
       .scan_en       (scan_en),
       .push          (push[d][WRITE_REQ]),
       .push_flit     (write_req_flit),
@@ -497,7 +502,7 @@ module ring_stop
       .WIDTH (DATA_W)
     ) u_response_queue (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (running),
       .scan_en       (scan_en),
       .push          (push[d][READ_RSP]),
       .push_flit     (read_rsp_flit),
@@ -520,7 +525,7 @@ module ring_stop
 
     inject_arbiter u_arbiter (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (running),
       .request_valid   (request_valid),
       .request_push    (push[d][WRITE_REQ]),
       .response_valid  (response_valid),
@@ -545,7 +550,7 @@ module ring_stop
       .WIDTH (DATA_W)
     ) u_datapath (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (running),
       .scan_en      (scan_en),
       .ring         (ring),
       .self_stop    (self_stop),
@@ -589,7 +594,7 @@ module ring_stop
 
     starvation_monitor u_monitor (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (running),
       .threshold     (data_threshold),
       .head_valid    (head_valid),
       .head_target   (head_target),
@@ -616,7 +621,7 @@ module ring_stop
       .PACED (1'b0)
     ) u_tracker (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (running),
       .issue           (issue),
       .arrive          (arrive),
       .arrive_distance (arrive_hops),
@@ -651,7 +656,7 @@ module ring_stop
       .WIDTH (ADDR_W)
     ) u_queue (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (running),
       .scan_en       (scan_en),
       .push          (push[d][READ_REQ]),
       .push_flit     (read_req_flit),
@@ -675,7 +680,7 @@ module ring_stop
       .WIDTH (ADDR_W)
     ) u_datapath (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (running),
       .scan_en      (scan_en),
       .ring         (ring),
       .self_stop    (self_stop),
@@ -719,7 +724,7 @@ module ring_stop
 
     starvation_monitor u_monitor (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (running),
       .threshold     (addr_threshold),
       .head_valid    (head_valid),
       .head_target   (head_target),
@@ -743,7 +748,7 @@ module ring_stop
       .PACED (1'b1)
     ) u_tracker (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (running),
       .issue           (issue),
       .arrive          (arrive),
       .arrive_distance (arrive_hops),
@@ -761,7 +766,7 @@ module ring_stop
 
   address_eject u_address_eject (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (running),
     .scan_en    (scan_en),
     .eject      (addr_eject),
     .eject_flit (addr_in_flit),
@@ -773,7 +778,7 @@ module ring_stop
 
   data_eject u_data_eject (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (running),
     .scan_en    (scan_en),
     .eject      (data_eject),
     .eject_flit (data_in_flit),
