@@ -278,7 +278,9 @@ Reset
 
 ``rst_n`` is asynchronous at the quadrant port. The top synchronizes it and
 sends a registered reset to each partition and to the bridge, where it is used
-synchronously. A reset clears every queue and buffer and the ring registers,
+synchronously, and each partition registers it once more before its fanout.
+``rst_n`` must be held low for at least 3 clock cycles. A reset clears every
+queue and buffer and the ring registers,
 so flits in the quadrant's ring registers during a reset are lost. No port
 accepts a transfer while the logic behind it is in reset: every ready and
 valid output and ``reg_ack`` are low.
