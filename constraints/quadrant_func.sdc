@@ -21,9 +21,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # scan enable
-# The flow leaves scan_en free so that the scan paths get hold repair. Only a
-# sign-off session holds it low, because shift has a mode of its own.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# Held low for sign-off in this mode. The placement flow sets
+# QUADRANT_SCAN_EN_FREE and leaves scan_en free, so that the shift paths get
+# hold repair in the same run.
+if {![info exists ::env(QUADRANT_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -34,8 +35,7 @@ set_load 10 [all_outputs]
 # port budgets
 set outside [at_mean_arrival ring_clk]
 
-proc set_port_budget {pattern delay} {
-  global outside
+proc set_port_budget {outside pattern delay} {
   set inputs [get_ports $pattern -filter "direction == input"]
   set outputs [get_ports $pattern -filter "direction == output"]
   if {[llength $inputs]} {
@@ -49,19 +49,19 @@ proc set_port_budget {pattern delay} {
 }
 
 # ring edges
-set_port_budget {west_* east_*} 335
+set_port_budget $outside {west_* east_*} 335
 
 # tile ports
-set_port_budget tile* 375
+set_port_budget $outside tile* 375
 
 # bridge link to the mirror quadrant
-set_port_budget bridge_* 455
+set_port_budget $outside bridge_* 455
 
 # register port
-set_port_budget reg_* 415
+set_port_budget $outside reg_* 415
 
 # straps and scan
-set_port_budget {strap_* scan_*} 415
+set_port_budget $outside {strap_* scan_*} 415
 
 # asynchronous reset
 # rst_n reaches only the first stage of the reset synchronizer. It gets a

@@ -21,6 +21,8 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # scan enable
+# Shift holds scan_en high, so every flop takes its scan input and every
+# clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -1,6 +1,7 @@
 # Majorca-RS quadrant top level, through global placement
 
 QUADRANT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
 QUADRANT_BUILD ?= $(QUADRANT_HOME)/build/quadrant
 QUADRANT_THREADS ?= 4
 
@@ -15,7 +16,7 @@ QUADRANT_ORFS = $(MAKE) --no-print-directory -C $(QUADRANT_BUILD) -f $(FLOW_HOME
 QUADRANT_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/base
 QUADRANT_REPORTS = $(QUADRANT_BUILD)/reports/asap7/quadrant/base
 
-.PHONY: quadrant-synth quadrant-size quadrant-place quadrant-place-image
+.PHONY: quadrant-synth quadrant-size quadrant-place
 
 quadrant-synth:
 	mkdir -p $(QUADRANT_BUILD)
@@ -29,10 +30,6 @@ quadrant-size: quadrant-synth
 
 quadrant-place: quadrant-size
 	$(QUADRANT_ORFS) 3_3_place_gp
+	QUADRANT_IMAGE_ODB=$(QUADRANT_RESULTS)/3_3_place_gp.odb QUADRANT_IMAGE=$(QUADRANT_REPORTS)/3_quadrant_place.png \
+		openroad -python -exit -no_splash $(QUADRANT_HOME)/flow/quadrant/place_image.py
 	cat $(QUADRANT_REPORTS)/3_quadrant_place.rpt
-
-quadrant-place-image:
-	QT_QPA_PLATFORM=offscreen QUADRANT_IMAGE_ODB=$(QUADRANT_RESULTS)/3_3_place_gp.odb \
-		QUADRANT_IMAGE=$(QUADRANT_REPORTS)/3_quadrant_place.png \
-		openroad -gui -exit -no_splash -threads $(QUADRANT_THREADS) $(QUADRANT_HOME)/flow/quadrant/place_image.tcl
-	test -s $(QUADRANT_REPORTS)/3_quadrant_place.png

@@ -36,6 +36,7 @@ export VERILOG_FILES ?= $(addprefix $(QUADRANT_HOME)/rtl/, \
 	clock_gate.sv \
 	sram_1r1w_128x64.sv)
 export SDC_FILE = $(QUADRANT_HOME)/constraints/quadrant_func.sdc
+export QUADRANT_SCAN_EN_FREE = 1
 export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -72,6 +73,7 @@ export QUADRANT_ROW_HALO = 1.08
 export MACRO_ROWS_HALO_X = $(QUADRANT_ROW_HALO)
 export MACRO_ROWS_HALO_Y = $(QUADRANT_ROW_HALO)
 export PDN_TCL = $(QUADRANT_FLOW)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(QUADRANT_FLOW)/layer_rc.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -80,6 +82,6 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(QUADRANT_FLOW)/bridge_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(QUADRANT_FLOW)/place_report.tcl

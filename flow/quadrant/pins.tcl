@@ -1,13 +1,11 @@
 # Quadrant ports
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # A pin of 0.3 um into the die, as wide as the layer's minimum width. The
 # pins are written to the database directly, because place_pin takes minutes
-# for the 3,600 ports.
+# for the 7,800 ports.
 proc make_pin {name layer_name x y} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -71,8 +69,8 @@ foreach side {west east} x [list [$die xMin] [$die xMax]] {
 }
 
 # Tile ports on the north edge, each above the tile pin of its partition.
-# The partition's M3 pins go up to M7 and its M5 pins stay on M5. Both have
-# a pitch of 144 nm, so every port keeps a track of its own.
+# The partition's M3 pins go up to M7 and its M5 pins stay on M5, each on
+# the nearest track.
 proc track_near {layer_name x} {
   if {![info exists ::port_tracks($layer_name)]} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
