@@ -2,9 +2,10 @@ Majorca-RS protocol models
 ==========================
 
 The ring protocol only works because of exact timing. A token that a credit
-tracker issues in cycle ``c`` admits one flit from the stop ``k`` hops upstream,
-and that flit reaches the tracker in cycle ``c + 2k``, so the tracker can tell
-from the sender's distance which promise an arrival releases. We therefore
+tracker issues in cycle ``c`` admits one flit from the stop ``k`` hops upstream.
+That flit is ejected in cycle ``c + 2k`` and reaches the tracker through the
+registered eject in cycle ``c + 2k + 1``, so the tracker can tell from the
+sender's distance which promise an arrival releases. We therefore
 model the protocol synchronously: one rule firing of a Murphi model is one
 ring clock, every register of the model is updated in that firing, and the
 inputs of the cycle (a new flit at a tile port, a tile that takes or stalls,
@@ -44,7 +45,21 @@ properties can fail. Neither target runs in CI.
 
 The reference model runs with ``python3 model/majorca_model.py --scenario
 NAME`` (``all`` runs every scenario), and ``tests/test_majorca_model.py``
-checks its predictions with pytest in about 25 seconds.
+checks its predictions with pytest in about 30 seconds.
+
+Credit tracker timing
+---------------------
+
+The two Murphi models with a credit tracker and the reference model use the
+same cycle. An ejected
+flit is written to the buffer at the end of its ejection cycle and sits in the
+eject register for the tracker, which sees it in the next cycle. In that cycle
+the tracker releases the promise of age ``2k + 1``, counts the arrival, counts
+the flit that the tile or the egress takes in the same cycle, and lets the
+promise of age 25 lapse. The issue decision of the cycle sees all four, so an
+entry freed by a take or a lapse can be promised again at once. An entry
+therefore comes round every ``2k + 1`` cycles, and an 8-entry address buffer
+holds a stream from ``k`` hops to ``min(1, 8/(2k + 1))`` flits a cycle.
 
 Ring protocol model
 -------------------
@@ -64,13 +79,15 @@ token reach                    12, bridge 3         3, bridge 3
 history and hold-off           25                   7
 tile ejection buffer           8 or 64              2
 bridge egress queue            8 or 128             1
-injection queue                3 per requester      1 per source
+injection queue                2 per requester      1 per source
 sequence number per pair       none                 1 bit
 ============================== ==================== ======================
 
-The history keeps ages 1 to 7, one more than the longest round trip of six
-cycles, as 25 is one more than 24 at full size. Sources are stop 0 (to the
-tile stop, 3 hops, and to the other ring through the bridge, 2 hops), the
+The history keeps ages 1 to 7. The longest round trip is ``2 * 3 + 1``, 7
+cycles, just as 25 is ``2 * 12 + 1`` at full size, so neither has a spare
+age.
+
+Sources are stop 0 (to the tile stop, 3 hops, and to the other ring through the bridge, 2 hops), the
 bridge's ingress (to the tile stop, 1 hop) and stop 5 (to the other ring, 3
 hops). Their flits cross each other's slots, and senders at different
 distances compete for the tile stop's tokens.
@@ -85,8 +102,8 @@ pacing, because pacing only withholds tokens.
 The model checks these properties:
 
 * no ejection buffer or egress queue overflows;
-* an arrival always finds its promise at age ``2k``, except in the hold-off
-  after a reset;
+* an arrival always finds its promise at age ``2k + 1``, except in the
+  hold-off after a reset;
 * the eject bit is set exactly at the target, and no flit passes its target;
 * the egress never receives a flit for this ring or for a bridge stop;
 * per source and target, flits arrive in order, none lost and none doubled,
@@ -101,9 +118,17 @@ Stops 0, 1 and 2 send address flits to stop 3 on one lane of a ring of six,
 from 3, 2 and 1 hops. Each sender has a queue head that the environment may
 refill in any cycle, and the target's tile may stall in any cycle. All the
 stop's state elements of the specification are present: token, starvation
-and reservation vectors registered at every stop, the credit tracker with its
-history, occupancy and pacing, and per sender the wait counter, token flag
-and pass count.
+and reservation vectors registered at every stop, the register in which each
+sender keeps the starvation and reservation vectors it acts on a cycle later,
+the credit tracker with its eject register, history, occupancy and pacing,
+and per sender the wait counter, token flag and pass count.
+
+A sender over its threshold always reserves its target, and it also
+slot-starves when its flag is set. The flag is set by any token of the target
+that the head sees without injecting, including one that it passes on for a
+reservation. While a reservation stands, every token of the target that
+reaches the sender counts against its pass budget, whether or not its slot is
+free, and it takes the first token after the budget is spent.
 
 ============================== ==================== ======================
 Quantity                       Specification        Model
@@ -117,9 +142,9 @@ starvation threshold           40 to 255            11
 pass budget                    12 - k               3 - k
 ============================== ==================== ======================
 
-The sizes keep the ratios of the full ring: a buffer of 2 against a longest
-round trip of 6 is the 8 against 24 of the address layer, and the threshold
-11 is the floor above history plus reach.
+The sizes keep the ratios of the full ring. A buffer of 2 against a longest
+round trip of 7 is close to the 8 against 25 of the address layer, and the
+threshold of 11 is the floor above history plus reach.
 
 rumur can only check that a good state stays reachable, which is too weak for
 fairness, so fairness is written as bounded invariants over counters added to
@@ -128,13 +153,14 @@ the model:
 * bounded wait: while the tile has taken every cycle since a head became
   valid, the head injects within 26 cycles;
 * bounded overtaking: while a head waits, the other senders inject at most
-  9 flits to its target, however the tile stalls;
+  12 flits to its target, however the tile stalls;
 * stream rate: once a single sender has streamed alone for 24 cycles with a
-  ready tile, every window of ``2k + 2`` cycles holds at least two of its
+  ready tile, every window of ``2k + 1`` cycles holds at least two of its
   flits, which is the credit loop's rate at this depth.
 
-Both bounds are the smallest that pass. The model also checks that no arrival
-lacks its promise and that the buffer never overflows.
+Both bounds are the smallest that pass. A wait bound of 25 and overtaking
+bounds of 10 and 11 each give a counterexample. The model also checks that
+no arrival lacks its promise and that the buffer never overflows.
 
 Bridge link model
 -----------------
@@ -162,60 +188,95 @@ comes home once both sides stay up.
 Results
 -------
 
-The runs below used rumur 2025.02.02 with four threads.
+The runs below used rumur 2025.02.02 with four threads, through ``make
+model``.
 
 =================== ============= ================ =========== ==========
 Model               States        Rules fired      Time        Result
 =================== ============= ================ =========== ==========
-ring_protocol       380,093       3,190,038        73 s        no error
-stop_pipeline       1,793,527     28,696,432       147 s       no error
+ring_protocol       383,845       3,465,248        93 s        no error
+stop_pipeline       2,483,411     39,734,576       228 s       no error
 bridge_link         6,659         79,908           below 1 s   no error
 =================== ============= ================ =========== ==========
 
-The ring model spends about 50 s of its time proving the liveness property
-after the search. ``make model`` took 3 minutes 40 seconds in all, and
-``make model-counterexamples`` 3 minutes 53 seconds for its seven variants.
+The ring model spends about a minute of its time proving the liveness
+property after the search. ``make model`` took 5 minutes 29 seconds in all,
+and ``make model-counterexamples`` about 6 minutes for its seven variants.
+The stop pipeline model is the closest to the 300-second limit, and so is its
+variant without a pass budget, which needed 217 s and 226 s in two runs to
+reach its counterexample. The search runs on four threads, so the trace that
+a variant reports can differ from run to run, and the traces below are from
+one run.
+
+Changes to the models
+---------------------
+
+The models follow the specification as settled after the first runs. These
+rules changed in every model that holds them.
+
+=============================== ================================= ==============================
+Rule                            Before                            Now
+=============================== ================================= ==============================
+tracker sees an arrival         in the ejection cycle, age ``2k`` a cycle later, age ``2k + 1``
+take by the tile                frees its entry a cycle later     frees it for the same
+                                                                  cycle's issue decision
+entry round trip                ``2k + 2`` cycles                 ``2k + 1`` cycles
+pass budget counts              tokens the stop could have used   every token of the target
+                                                                  under a reservation
+starvation and reservation      acted on in the cycle they arrive acted on a cycle later, from
+vectors                                                           a register
+data arbiter                    could switch under a waiting      holds its choice until that
+                                head                              head injects
+``INJECT_DEPTH``                3                                 2
+=============================== ================================= ==============================
+
+The first runs of the models found that an address buffer entry came round
+every ``2k + 2`` cycles, because the tracker saw a take a cycle late. The
+RTL issues from an entry freed by a take in the same cycle, and the
+specification now says so, so an entry comes round every ``2k + 1`` cycles.
+The tracker still sees an ejection a cycle late, through the registered
+eject, which is why the promise released is the one of age ``2k + 1``. The
+history of 25 is now exactly the longest round trip, with no spare age.
+
+A head over its threshold now always reserves, the rule that the first runs
+proposed after the stop pipeline model's counterexample below, and the
+models keep it. Its flag is set in a cycle where it yields, and its wait
+counter saturates, as the models already did. The pass budget now counts as
+the RTL does. That raises the
+overtaking bound of the pipeline model from 9 to 12 and leaves the wait bound
+at 26.
+
+The stop pipeline model now has 2,483,411 states, against 1,793,527 before
+these changes. We did not measure how much of the growth the registered
+vectors cause. The run stays under the limit, so we kept them in the model.
 
 Counterexamples
 ---------------
 
-The first two cases are faults of the current specification, and
-``stop_pipeline.m`` passes only with the changed rule of the first. The
-others confirm rules of the specification. Every case except the second is a
-variant in ``make model-counterexamples``.
+The first case led to a rule of the specification. The others confirm
+rules of the specification. Every case is a variant in ``make
+model-counterexamples``.
 
-**Sticky token flag starves a sender.** Stop 1 (2 hops) saw one token while
-its slot was taken, so its flag is set. Stop 2 (1 hop) then refills its head
-every other cycle and takes every token of the target, two in each 4-cycle
-credit loop. Stop 1 never sees a token again, but its set flag makes it
-slot-starving instead of reserving, and slot starvation holds back only the
-stops upstream of it. Its wait grows without bound (past 100 cycles in the
-trace). The same happens on the full ring in the reference model (scenario
+**Sticky token flag starves a sender** (``RESERVE_AFTER_TOKEN`` false). A
+head that has seen one token while its slot was taken has its flag set, and
+with this variant it then only slot-starves, which holds back the stops
+upstream of it and never the nearer stop that takes its tokens. In the first
+runs stop 1 (2 hops) waited past 100 cycles while stop 2 (1 hop) took every
+token. The same happens on the full ring in the reference model (scenario
 ``sticky_flag``): stop 10 gets no flit in the last 1000 of 3000 cycles while
-stop 11 takes one every cycle. The specification must decide how a waiting
-head that has seen a token can still ask for one. We propose that a head over
-its threshold always raises its reservation, and also slot-starves when its
-flag is set. With that rule the model passes.
-
-**Address rate is below the stated figure.** The specification states that
-an address stream between stops ``k`` hops apart runs at ``min(1, 8/2k)``.
-An arriving flit holds its buffer entry until the tile takes it in the next
-cycle, and the tracker, which reads registered occupancy, sees the free
-entry a cycle after that. The loop of one entry is therefore ``2k + 2``
-cycles, and the rates are ``8/(2k + 2)``: 8/26 (0.31) for 12 hops and 0.8 for
-4 hops, not 1. The specification must either state this rate, or count a
-take in the cycle it happens (``2k + 1``), and the testbench figures must
-follow.
+stop 11 takes one every cycle. The specification now has a head over its
+threshold always reserve. With the present bounds the checker reaches the
+overtaking bound first, with stop 1 overtaken 13 times in a trace of 24
+cycles.
 
 **Pacing a used stream** (``PACE_ONLY_ON_LAPSE`` false). With pacing whenever
-promises are open, a lone sender 1 hop away gets one flit in 3 cycles instead
-of two in 4. Pacing only after a lapse, as specified, passes.
+promises are open, a lone sender 2 hops away gets one flit in 3 cycles
+instead of two in 5. Pacing only after a lapse, as specified, passes.
 
-**No pass budget** (``PASS_BUDGET`` false). With the tile stalling, stops 0
-and 1 reserve in turn, the reservation bit never drops at stop 2, and stop 2
-passes every token. Stop 2 was overtaken more than 12 times in the trace, in
-a repeating pattern. With the budget of ``3 - k`` it is overtaken at most 9
-times.
+**No pass budget** (``PASS_BUDGET`` false). With the tile stalling, the
+reservation of one sender stands while the others keep taking the target's
+tokens. The trace has stop 1 overtaken 13 times in 41 cycles. With the
+budget of ``3 - k`` it is overtaken at most 12 times.
 
 **Short settle time** (``SETTLE`` 3). The sending side is reset for one cycle.
 The receiver had granted a credit just before it saw the link go down. The
@@ -233,10 +294,10 @@ drop of bridge destinations is needed.
 
 **Hold-off and history.** A hold-off of 3 cycles lets a flit from stop 0,
 using a token issued before the reset, arrive after the hold-off without a
-promise. A history of 5, shorter than the round trip of 6, drops the promise
-of a 3-hop flit before it arrives. A hold-off of 5 and a history of 6 pass in
-this model, because the quadrant reset also clears the tokens still inside
-the quadrant. The specification's 25 for both covers every case.
+promise. A history of 5 or 6, shorter than the round trip of 7, drops the
+promise of a 3-hop flit before it arrives. A hold-off of 5 passes in this
+model, because the quadrant reset also clears the tokens still inside the
+quadrant. The specification's 25 for both covers every case.
 
 What the models leave out
 -------------------------
@@ -245,7 +306,7 @@ What the models leave out
   two layers and two directions add no case the models need.
 * The ring model has no fixed injection policy and no pacing, and the
   pipeline model has a single target and no data-layer arbiter. A stop with a
-  head for another target and the arbiter's switch between heads are covered
+  head for another target and the arbiter holding its choice are covered
   only in the reference model.
 * The pipeline model has no reset. Resets are in the other two models.
 * Thresholds are equal at every stop. Different thresholds per stop are
@@ -258,32 +319,56 @@ What the models leave out
 Reference model
 ---------------
 
-``model/majorca_model.py`` follows the specification with the rule change
-proposed above (``reserve_after_token``). Where the specification leaves a
-cycle count open, the model chooses the plainest pipeline and says so in the
-code: an ejected data flit is registered once before its write, a macro read
-takes a cycle, the tracker reads registered occupancy, and a wait counter
-saturates at its largest value.
+``model/majorca_model.py`` follows the specification. Where the
+specification leaves a cycle count open, the model chooses the plainest
+pipeline and says so in the code: an ejected data flit is registered once
+before its write and a macro read takes a cycle. The mirror at every bridge
+stop drains its ingress every cycle. It keeps one send queue for each
+ingress queue of our bridge and sends round robin between the directions,
+as the bridge's own egress does. The scenario ``saturate`` measures
+quadrant 1 (stops 6 to 10), and a data rate of one flit a cycle is 38.4 GB/s
+at 0.833 ns and 32 bytes a flit.
 
 ====================== ====================================================
 Scenario               Prediction
 ====================== ====================================================
-workload               every tile and memory stop offers on all three
+saturate               every stop sends on all three requesters, in turn
+                       2 hops east and 2 hops west (to the stop of the same
+                       number on the other ring where that is a bridge
+                       stop), and every mirror feeds its bridge stop the
+                       same pattern: every data link carries one flit a
+                       cycle, every stop sends 1.0 data flit a cycle
+                       (38.4 GB/s), and the lowest address rate of a stop is
+                       0.46 flit a cycle
+random_load            every tile and memory stop offers on all three
                        requesters every cycle, to legal stops of the same
-                       ring: lowest stop data rate 0.30 flit per cycle
-                       (11.6 GB/s), lowest address rate 0.20 flit per cycle
+                       ring: lowest stop data rate 0.32 flit a cycle
+                       (12.1 GB/s), lowest address rate 0.19 flit a cycle
 bridge_latency         a flit leaves the bridge port 4 cycles (data) and
                        2 cycles (address) after it reaches the bridge stop
-stream12_addr          0.31 flit per cycle (8/26)
-stream5_data           1.0 flit per cycle
-stream4_addr           0.80 flit per cycle (8/10)
+stream12_addr          0.32 flit a cycle (8/25)
+stream4_addr           0.89 flit a cycle (8/9)
+stream3_addr           1.0 flit a cycle
+stream5_data           1.0 flit a cycle
 three_senders          stops 9, 10 and 11 to stop 12 with a tile taking one
                        flit in 4: all are served, the two far ones with
                        waits of at most 71 cycles
 tile_stall             while stop 3's tile stalls, the stream to stop 4
-                       keeps 1.0 flit per cycle
+                       keeps 1.0 flit a cycle
 bridge_reset           a 2-cycle reset of the mirror loses 4 flits in flight
                        and stops arrivals for 24 cycles
 quadrant_reset         flits on tokens from before the reset arrive during
                        the hold-off and are counted, and traffic resumes
 ====================== ====================================================
+
+The address figure of ``saturate`` is set by tokens, not by the links. A
+sender 2 hops from its target can use a token only in a cycle when its slot
+is free and its head is waiting. At stop 6, eastbound to stop 8, 560 tokens
+arrived in 1500 cycles. 343 were used, 145 met a flit of stop 5 in the
+slot, and 72 found no head, because the read-request input register held a
+westbound flit that was waiting for room in its queue. Each unused token holds its entry for 25
+cycles until it lapses, so the 8 entries of an address buffer carry about
+0.23 flit a cycle in each direction, and the address links are 46% full.
+Pacing after a lapse helps here. Without it the rate in the model drops to
+0.35 flit a cycle, and with injection queues of 16 it drops to 0.38. A
+testbench that needs full address links needs another pattern.

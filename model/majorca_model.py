@@ -127,8 +127,26 @@ class CreditTracker:
         self.hold_off = HISTORY
         self.quiet = 0
         self.lapse_age = HISTORY
+        self.arrivals = []
+        self.lapse = 0
 
-    def decide(self):
+    def decide(self, taken):
+        """Arrivals registered last cycle, this cycle's takes and lapse all
+        count before the issue decision of the cycle."""
+        for distance in self.arrivals:
+            age = 2 * distance + 1
+            if self.history >> age & 1:
+                self.history &= ~(1 << age)
+            else:
+                check(self.hold_off > 0, "arrival without a promise")
+            self.occupancy += 1
+        self.arrivals = []
+        check(self.occupancy <= self.depth, "tracker occupancy above the buffer depth")
+        self.occupancy -= taken
+        check(self.occupancy >= 0, "take from an empty buffer")
+
+        self.lapse = self.history >> HISTORY & 1
+        self.history &= ~(1 << HISTORY)
         if self.hold_off > 0:
             return False
         open_promises = self.history.bit_count()
@@ -138,25 +156,15 @@ class CreditTracker:
         return not (pacing and self.quiet > 0)
 
     def arrive(self, distance):
-        age = 2 * distance
-        if self.history >> age & 1:
-            self.history &= ~(1 << age)
-        else:
-            check(self.hold_off > 0, "arrival without a promise")
-        self.occupancy += 1
-        check(self.occupancy <= self.depth, "ejection buffer overflow")
+        self.arrivals.append(distance)
 
-    def end_cycle(self, issued, taken):
-        # bit a holds the promise of age a, and age HISTORY lapses now
-        lapse = self.history >> HISTORY & 1
+    def end_cycle(self, issued):
         self.history = (self.history << 1) & ((1 << (HISTORY + 1)) - 1)
         if issued:
             self.history |= 1 << 1
-        self.occupancy -= taken
-        check(self.occupancy >= 0, "take from an empty buffer")
         self.hold_off = max(self.hold_off - 1, 0)
         self.quiet = PACE_GAP - 1 if issued else max(self.quiet - 1, 0)
-        self.lapse_age = 0 if lapse else min(self.lapse_age + 1, HISTORY)
+        self.lapse_age = 0 if self.lapse else min(self.lapse_age + 1, HISTORY)
 
 
 class EjectBuffer:
@@ -168,6 +176,7 @@ class EjectBuffer:
     def push(self, flit, cycle, distance):
         self.tracker.arrive(distance)
         self.entries.append((cycle + 1 + self.delay, flit))
+        check(len(self.entries) <= self.tracker.depth, "ejection buffer overflow")
 
     def head(self, cycle):
         if self.entries and self.entries[0][0] <= cycle:
@@ -191,7 +200,6 @@ class Monitor:
         self.wait = 0
         self.seen = False
         self.passed = 0
-        self.target = None
 
     def over(self):
         return self.wait > self.threshold
@@ -348,24 +356,32 @@ def clock_link(near, far, near_reset, far_reset):
 
 
 class Mirror:
-    """The mirror bridge. Its ingress drains into the other ring every cycle,
-    and its egress sends the flits put in outbox, in order per layer."""
+    """The mirror bridge. Its ingress drains into the other ring every cycle.
+    Its egress sends the flits put in outbox, which is kept per far ingress
+    queue, one flit per layer a cycle, round robin between the directions."""
 
     def __init__(self, stop):
         self.side = LinkSide(f"mirror {stop}", stop)
         self.received = []
-        self.outbox = {layer: deque() for layer in LAYERS}
+        self.outbox = {lane: deque() for lane in LANES}
+        self.turn = {layer: 0 for layer in LAYERS}
+
+    def post(self, flit):
+        self.outbox[flit.layer, direction_to(self.side.stop, flit.dest & 31)].append(flit)
 
     def step(self, cycle):
         self.side.receive(cycle)
         for queue in self.side.ingress.values():
             if queue and queue[0][0] <= cycle:
                 self.received.append((cycle, queue.popleft()[1]))
-        for layer, outbox in self.outbox.items():
-            if outbox:
-                lane = (layer, direction_to(self.side.stop, outbox[0].dest & 31))
-                if self.side.send(outbox[0], lane):
+        for layer in LAYERS:
+            for offset in range(2):
+                direction = DIRECTIONS[(self.turn[layer] + offset) % 2]
+                outbox = self.outbox[layer, direction]
+                if outbox and self.side.send(outbox[0], (layer, direction)):
                     outbox.popleft()
+                    self.turn[layer] = 1 - DIRECTIONS.index(direction)
+                    break
         self.side.grant()
 
     def reset(self):
@@ -382,11 +398,13 @@ class Ring:
         self.cycle = 0
         self.lanes = {lane: {"flit": [None] * RING_STOPS, "eject": [False] * RING_STOPS,
                              "token": [0] * RING_STOPS, "starve": [0] * RING_STOPS,
-                             "reserve": [0] * RING_STOPS} for lane in LANES}
+                             "reserve": [0] * RING_STOPS, "starve_seen": [0] * RING_STOPS,
+                             "reserve_seen": [0] * RING_STOPS} for lane in LANES}
         self.keep_token = {lane: [self.token_mask(stop, lane[1]) for stop in range(RING_STOPS)] for lane in LANES}
         self.keep_starve = {lane: [self.starve_mask(stop, lane[1]) for stop in range(RING_STOPS)] for lane in LANES}
         self.monitors = {(stop, lane): Monitor() for stop in range(RING_STOPS) for lane in LANES}
         self.priority = {(stop, direction): "write_req" for stop in range(RING_STOPS) for direction in DIRECTIONS}
+        self.selected = {(stop, direction): None for stop in range(RING_STOPS) for direction in DIRECTIONS}
         self.buffers = {}
         self.requesters = {}
         self.outputs = {}
@@ -449,21 +467,55 @@ class Ring:
         if layer == "addr":
             queue = self.requesters[stop]["read_req"].queues[direction]
             return (queue, queue[0], "read_req") if queue else (None, None, None)
+        # the arbiter holds its choice until that head injects
+        held = self.selected[stop, direction]
+        if held is not None:
+            queue = self.requesters[stop][held].queues[direction]
+            return queue, queue[0], held
         first = self.priority[stop, direction]
         second = "read_rsp" if first == "write_req" else "write_req"
         for name in (first, second):
             queue = self.requesters[stop][name].queues[direction]
             if queue:
+                self.selected[stop, direction] = name
                 return queue, queue[0], name
         return None, None, None
 
     def step(self, offers=None, tile_ready=None, mirror_reset=(), quadrant_reset=None):
         """One ring clock. offers maps (stop, requester) to a Flit."""
         cycle = self.cycle
-        issued = {key: buffer.tracker.decide() for key, buffer in self.buffers.items()}
         moves = {(stop, name): requester.can_move()
                  for stop, group in self.requesters.items() for name, requester in group.items()}
         updates = {}
+
+        # buffer takes by the tiles and the bridge egress, from registered state
+        taken = dict.fromkeys(self.buffers, 0)
+        tile_ready = tile_ready or {}
+        for (stop, layer), output in self.outputs.items():
+            for direction, count in output.step(cycle, tile_ready.get((stop, layer), True)).items():
+                taken[stop, (layer, direction)] = count
+
+        for stop, side in self.links.items():
+            side.receive(cycle)
+            for layer in LAYERS:
+                turn = self.egress_turn[stop][layer]
+                for offset in range(2):
+                    direction = DIRECTIONS[(turn + offset) % 2]
+                    flit = self.buffers[stop, (layer, direction)].head(cycle)
+                    if flit is None:
+                        continue
+                    far_lane = (layer, direction_to(stop, flit.dest & 31))
+                    if side.send(flit, far_lane):
+                        self.buffers[stop, (layer, direction)].entries.popleft()
+                        flit.left_bridge = cycle + 1
+                        taken[stop, (layer, direction)] = 1
+                        self.egress_turn[stop][layer] = 1 - DIRECTIONS.index(direction)
+                        break
+            side.grant()
+            self.mirrors[stop].step(cycle)
+
+        # A take or a lapse frees an entry for the issue decision of the same cycle.
+        issued = {key: buffer.tracker.decide(taken[key]) for key, buffer in self.buffers.items()}
 
         for lane in LANES:
             layer, direction = lane
@@ -507,22 +559,18 @@ class Ring:
                     monitor.clear()
                 else:
                     target = head.target
-                    if monitor.target != target:
-                        # a new head after an arbiter switch keeps the count
-                        monitor.seen = False
-                        monitor.passed = 0
-                        monitor.target = target
                     starving = monitor.over() and monitor.seen
                     reserving = monitor.over() and (self.reserve_after_token or not monitor.seen)
                     has_token = in_token >> target & 1
-                    blocked = in_starve & ~(1 << stop) and not starving
-                    inject = False
-                    if slot_free and has_token and not blocked:
-                        budget = TOKEN_REACH - hops(stop, target, direction)
-                        if in_reserve >> target & 1 and monitor.passed < budget:
+
+                    # Starvation and reservation bits act a cycle late, from a register.
+                    blocked = state["starve_seen"][stop] & ~(1 << stop) and not starving
+                    yielding = False
+                    if has_token and state["reserve_seen"][stop] >> target & 1:
+                        if monitor.passed < TOKEN_REACH - hops(stop, target, direction):
                             monitor.passed += 1
-                        else:
-                            inject = True
+                            yielding = True
+                    inject = slot_free and has_token and not blocked and not yielding
                     if inject:
                         queue.popleft()
                         head.src = stop
@@ -534,6 +582,7 @@ class Ring:
                         monitor.clear()
                         if name is not None and layer == "data":
                             self.priority[stop, direction] = "read_rsp" if name == "write_req" else "write_req"
+                            self.selected[stop, direction] = None
                     else:
                         monitor.wait = min(monitor.wait + 1, WAIT_LIMIT)
                         monitor.seen = monitor.seen or bool(has_token)
@@ -545,39 +594,15 @@ class Ring:
 
             updates[lane] = (flit_out, eject_out, token_out, starve_out, reserve_out)
 
-        # buffer takes: tiles and bridge egress
-        taken = dict.fromkeys(self.buffers, 0)
-        tile_ready = tile_ready or {}
-        for (stop, layer), output in self.outputs.items():
-            for direction, count in output.step(cycle, tile_ready.get((stop, layer), True)).items():
-                taken[stop, (layer, direction)] = count
-
-        for stop, side in self.links.items():
-            side.receive(cycle)
-            for layer in LAYERS:
-                turn = self.egress_turn[stop][layer]
-                for offset in range(2):
-                    direction = DIRECTIONS[(turn + offset) % 2]
-                    flit = self.buffers[stop, (layer, direction)].head(cycle)
-                    if flit is None:
-                        continue
-                    far_lane = (layer, direction_to(stop, flit.dest & 31))
-                    if side.send(flit, far_lane):
-                        self.buffers[stop, (layer, direction)].entries.popleft()
-                        flit.left_bridge = cycle + 1
-                        taken[stop, (layer, direction)] = 1
-                        self.egress_turn[stop][layer] = 1 - DIRECTIONS.index(direction)
-                        break
-            side.grant()
-            self.mirrors[stop].step(cycle)
-
         # register updates
         for lane, (flit_out, eject_out, token_out, starve_out, reserve_out) in updates.items():
             state = self.lanes[lane]
             state["flit"], state["eject"], state["token"] = flit_out, eject_out, token_out
+            state["starve_seen"] = [state["starve"][(stop + STEP[lane[1]]) % RING_STOPS] for stop in range(RING_STOPS)]
+            state["reserve_seen"] = [state["reserve"][(stop - STEP[lane[1]]) % RING_STOPS] for stop in range(RING_STOPS)]
             state["starve"], state["reserve"] = starve_out, reserve_out
         for key, buffer in self.buffers.items():
-            buffer.tracker.end_cycle(issued[key], taken[key])
+            buffer.tracker.end_cycle(issued[key])
         for stop, side in self.links.items():
             near_reset = quadrant_reset is not None and stop == 6 * quadrant_reset + 2
             clock_link(side, self.mirrors[stop].side, near_reset, stop in mirror_reset)
@@ -608,10 +633,14 @@ class Ring:
                 state["token"][stop] = 0
                 state["starve"][stop] = 0
                 state["reserve"][stop] = 0
+                state["starve_seen"][stop] = 0
+                state["reserve_seen"][stop] = 0
                 self.monitors[stop, lane].clear()
                 self.buffers[stop, lane].reset()
             for requester in self.requesters.get(stop, {}).values():
                 requester.reset()
+            for direction in DIRECTIONS:
+                self.selected[stop, direction] = None
             for layer in LAYERS:
                 if (stop, layer) in self.outputs:
                     self.outputs[stop, layer].reset()
@@ -641,7 +670,7 @@ def gigabytes(flits_per_cycle):
     return flits_per_cycle * FLIT_BYTES / PERIOD_NS
 
 
-def run_stream(layer, source, target, cycles=2000, warm=400, ring_dest=0):
+def run_stream(layer, source, target, cycles=1000, warm=200, ring_dest=0):
     """One source streams to one target with every other queue empty."""
     ring = Ring()
     name = "read_req" if layer == "addr" else "write_req"
@@ -661,11 +690,15 @@ def scenario_stream4_addr():
     return run_stream("addr", 0, 4)
 
 
+def scenario_stream3_addr():
+    return run_stream("addr", 0, 3)
+
+
 def scenario_stream5_data():
     return run_stream("data", 0, 5)
 
 
-def scenario_workload(cycles=2000, warm=500, seed=7):
+def scenario_random_load(cycles=2000, warm=500, seed=7):
     """Every tile and memory stop offers on all three requesters every cycle,
     to destinations on this ring chosen uniformly among the legal ones."""
     ring = Ring()
@@ -697,6 +730,72 @@ def scenario_workload(cycles=2000, warm=500, seed=7):
             "lowest_stop_addr_flits_per_cycle": round(lowest_addr, 3),
             "mean_stop_data_flits_per_cycle": round(sum(data.values()) / len(data) / cycles, 3),
             "mean_stop_addr_flits_per_cycle": round(sum(addr.values()) / len(addr) / cycles, 3)}
+
+
+def saturate_destination(stop, offset):
+    """Data and address go 2 hops each way. Where that lands on a bridge
+    stop, the flit goes to the stop of the same number on the other ring."""
+    target = (stop + offset) % RING_STOPS
+    if is_bridge(target):
+        check(bridge_of(stop) == target, f"stop {stop} would cross at the wrong bridge")
+        return node(1, stop)
+    return node(0, target)
+
+
+def scenario_saturate(cycles=2000, warm=500, quadrant=1):
+    """Every stop sends on all three requesters, alternately 2 hops east and
+    2 hops west, and every mirror feeds its bridge stop the same pattern, so
+    each link carries two flows of half a flit a cycle and each tile ejects
+    one flit a cycle on each layer."""
+    ring = Ring()
+    pending = {}
+    turn = {}
+    offsets = (2, -2)
+    link_load = {(stop, lane): 0 for stop in range(RING_STOPS) for lane in LANES}
+    for cycle in range(warm + cycles):
+        offers = {}
+        for stop, group in ring.requesters.items():
+            for name in group:
+                if (stop, name) not in pending:
+                    offset = offsets[turn.get((stop, name), 0)]
+                    pending[stop, name] = Flit(REQUESTERS[name], saturate_destination(stop, offset), stop, cycle)
+                offers[stop, name] = pending[stop, name]
+        for stop, mirror in ring.mirrors.items():
+            for layer in LAYERS:
+                for offset in offsets:
+                    dest = node(0, (stop + offset) % RING_STOPS)
+                    lane = (layer, direction_to(stop, dest & 31))
+                    while len(mirror.outbox[lane]) < INJECT_DEPTH:
+                        mirror.post(Flit(layer, dest, f"mirror {stop}", cycle))
+        accepted = ring.step(offers)
+        for key, taken in accepted.items():
+            if taken:
+                del pending[key]
+                turn[key] = 1 - turn.get(key, 0)
+        if cycle >= warm:
+            for lane, state in ring.lanes.items():
+                for stop, flit in enumerate(state["flit"]):
+                    link_load[stop, lane] += flit is not None
+
+    sent = {(stop, layer): 0 for stop in range(RING_STOPS) for layer in LAYERS}
+    for cycle, stop, (layer, _), _ in ring.injected:
+        if cycle >= warm:
+            sent[stop, layer] += 1
+    ring.check_order()
+    stops = range(6 * quadrant, 6 * quadrant + 5)
+    lowest_data = min(sent[stop, "data"] for stop in stops) / cycles
+    lowest_addr = min(sent[stop, "addr"] for stop in stops) / cycles
+    links = {layer: min(link_load[stop, (layer, direction)]
+                        for stop in range(RING_STOPS) for direction in DIRECTIONS) / cycles
+             for layer in LAYERS}
+    return {"quadrant_stops": f"{stops.start}..{stops.stop - 1}",
+            "lowest_stop_data_flits_per_cycle": round(lowest_data, 3),
+            "lowest_stop_data_gbytes_per_s": round(gigabytes(lowest_data), 1),
+            "lowest_stop_addr_flits_per_cycle": round(lowest_addr, 3),
+            "ring_lowest_stop_data_flits_per_cycle": round(min(sent[stop, "data"] for stop in range(RING_STOPS)) / cycles, 3),
+            "ring_lowest_stop_addr_flits_per_cycle": round(min(sent[stop, "addr"] for stop in range(RING_STOPS)) / cycles, 3),
+            "lowest_data_link_load": round(links["data"], 3),
+            "lowest_addr_link_load": round(links["addr"], 3)}
 
 
 def scenario_bridge_latency():
@@ -765,8 +864,8 @@ def scenario_bridge_reset(cycles=800, reset_at=300, reset_cycles=2):
     mirror = ring.mirrors[2]
     for cycle in range(cycles):
         reset = (2,) if reset_at <= cycle < reset_at + reset_cycles else ()
-        if len(mirror.outbox["data"]) < INJECT_DEPTH:
-            mirror.outbox["data"].append(Flit("data", node(0, 4), "mirror", cycle))
+        if len(mirror.outbox["data", "eb"]) < INJECT_DEPTH:
+            mirror.post(Flit("data", node(0, 4), "mirror", cycle))
         ring.step({(1, "write_req"): Flit("data", node(1, 9), 1, cycle)}, mirror_reset=reset)
 
     # egress toward the mirror
@@ -788,7 +887,7 @@ def scenario_bridge_reset(cycles=800, reset_at=300, reset_cycles=2):
             "ingress_rate_after": round(sum(cycles - 200 <= cycle for cycle in ingress) / 200, 3)}
 
 
-def scenario_quadrant_reset(cycles=600, reset_at=300):
+def scenario_quadrant_reset(cycles=600, reset_at=296):
     """Stops 20 and 22 stream address flits into stop 3 of quadrant 0,
     which is reset for one cycle. Tokens issued before the reset are still
     in use outside the quadrant, so flits keep arriving during the hold-off."""
@@ -840,11 +939,13 @@ def scenario_illegal_destination():
 
 
 SCENARIOS = {
-    "workload": scenario_workload,
+    "random_load": scenario_random_load,
+    "saturate": scenario_saturate,
     "bridge_latency": scenario_bridge_latency,
     "stream12_addr": scenario_stream12_addr,
     "stream5_data": scenario_stream5_data,
     "stream4_addr": scenario_stream4_addr,
+    "stream3_addr": scenario_stream3_addr,
     "three_senders": scenario_three_senders,
     "tile_stall": scenario_tile_stall,
     "bridge_reset": scenario_bridge_reset,

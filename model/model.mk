@@ -58,7 +58,7 @@ model-counterexamples:
 	$(call model_variant,bridge_short_settle,bridge_link,s/SETTLE: 8;/SETTLE: 3;/,credits never exceed|flit without a grant|ingress overflow|credit beyond)
 	$(call model_variant,ring_bridge_destination,ring_protocol,s/DROP_BRIDGE_DEST: true;/DROP_BRIDGE_DEST: false;/,egress flit for)
 	$(call model_variant,ring_short_hold_off,ring_protocol,s/HOLD_OFF: 7;/HOLD_OFF: 3;/,arrival without a promise|buffer overflow)
-	$(call model_variant,ring_short_history,ring_protocol,s/HISTORY: 7; /HISTORY: 5; /;s/HOLD_OFF: 7;/HOLD_OFF: 5;/,arrival without a promise|buffer overflow)
+	$(call model_variant,ring_short_history,ring_protocol,s/HISTORY: 7; /HISTORY: 6; /;s/HOLD_OFF: 7;/HOLD_OFF: 6;/,arrival without a promise|buffer overflow)
 	$(call model_variant,pipeline_sticky_flag,stop_pipeline,s/RESERVE_AFTER_TOKEN: true;/RESERVE_AFTER_TOKEN: false;/,bounded wait|bounded overtaking)
 	$(call model_variant,pipeline_no_pass_budget,stop_pipeline,s/PASS_BUDGET: true;/PASS_BUDGET: false;/,bounded overtaking)
 	$(call model_variant,pipeline_pace_always,stop_pipeline,s/PACE_ONLY_ON_LAPSE: true;/PACE_ONLY_ON_LAPSE: false;/,solo stream slower than its credit loop)

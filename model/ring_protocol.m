@@ -3,7 +3,7 @@
 const
   STOPS: 6;
   REACH: 3;            -- token reach of every target at this size
-  HISTORY: 7;          -- ages 1 to 7 kept, above the longest round trip of 6
+  HISTORY: 7;          -- ages 1 to 7 kept, the longest round trip 2 * 3 + 1
   HOLD_OFF: 7;
   TILE_DEPTH: 2;
   EGRESS_DEPTH: 1;
@@ -42,6 +42,8 @@ type
     history: array [Age] of boolean;
     occupancy: Depth;
     hold_off: HoldOff;
+    arrival: boolean;         -- registered eject, seen a cycle late
+    arrival_hops: 0..STOPS - 1;
   end;
 
 var
@@ -102,20 +104,20 @@ begin
        & (dest_stop != BRIDGE | !DROP_BRIDGE_DEST);
 end;
 
-function OpenPromises(t: Stop): 0..HISTORY;
+function OpenPromises(k: Tracker): 0..HISTORY;
 var count: 0..HISTORY;
 begin
   count := 0;
   for a: Age do
-    if tracker[t].history[a] then count := count + 1; end;
+    if k.history[a] then count := count + 1; end;
   end;
   return count;
 end;
 
-function Issue(t: Stop): boolean;
+-- flits in the buffer, including the one in the eject register
+function Held(t: Stop): 0..TILE_DEPTH + 1;
 begin
-  return tracker[t].hold_off = 0
-       & tracker[t].occupancy + OpenPromises(t) < BufferDepth(t);
+  return tracker[t].occupancy + (tracker[t].arrival ? 1 : 0);
 end;
 
 function InFlit(s: Stop): Flit;
@@ -174,6 +176,8 @@ begin
   for a: Age do k.history[a] := false; end;
   k.occupancy := 0;
   k.hold_off := HOLD_OFF;
+  k.arrival := false;
+  undefine k.arrival_hops;
 end;
 
 startstate "quadrant leaves reset"
@@ -233,8 +237,8 @@ rule "cycle"
   (!decline0 | CanInject(FROM_STOP0))
   & (!decline_bridge | CanInject(FROM_BRIDGE))
   & (!decline_stop5 | CanInject(FROM_STOP5))
-  & (!take_tile | tracker[TILE].occupancy > 0)
-  & (!take_egress | tracker[BRIDGE].occupancy > 0)
+  & (!take_tile | Held(TILE) > 0)
+  & (!take_egress | Held(BRIDGE) > 0)
 ==>
 var
   next_flit: array [Stop] of Flit;
@@ -249,11 +253,35 @@ var
   declined: boolean;
   slot_free: boolean;
   released: boolean;
+  taken: boolean;
 begin
-  for x: Stop do
-    issue[x] := IsTarget(x) & Issue(x);
-  end;
+  -- The tracker sees an ejection a cycle late and releases age 2k + 1. A
+  -- take and a lapse free their entries for this cycle's issue decision.
   next_tracker := tracker;
+  for x: Stop do
+    issue[x] := false;
+    if IsTarget(x) then
+      if tracker[x].arrival then
+        k := tracker[x].arrival_hops;
+        released := false;
+        if 2 * k + 1 <= HISTORY then
+          released := next_tracker[x].history[2 * k + 1];
+          next_tracker[x].history[2 * k + 1] := false;
+        end;
+        assert released | tracker[x].hold_off > 0 "arrival without a promise";
+        next_tracker[x].occupancy := next_tracker[x].occupancy + 1;
+        next_tracker[x].arrival := false;
+        undefine next_tracker[x].arrival_hops;
+      end;
+      taken := (x = TILE & take_tile) | (x = BRIDGE & take_egress);
+      if taken then
+        next_tracker[x].occupancy := next_tracker[x].occupancy - 1;
+      end;
+      next_tracker[x].history[HISTORY] := false;
+      issue[x] := tracker[x].hold_off = 0
+                  & next_tracker[x].occupancy + OpenPromises(next_tracker[x]) < BufferDepth(x);
+    end;
+  end;
 
   -- ring stops
   for x: Stop do
@@ -268,15 +296,9 @@ begin
       t := TargetOf(f.src, f.dest_ring, f.dest_stop);
       if f.eject then
         assert t = s "eject bit at a stop that is not the target";
-        k := Distance(f.src, s);
-        released := false;
-        if 2 * k <= HISTORY then
-          released := next_tracker[s].history[2 * k];
-          next_tracker[s].history[2 * k] := false;
-        end;
-        assert released | tracker[s].hold_off > 0 "arrival without a promise";
         assert next_tracker[s].occupancy < BufferDepth(s) "ejection buffer overflow";
-        next_tracker[s].occupancy := next_tracker[s].occupancy + 1;
+        next_tracker[s].arrival := true;
+        next_tracker[s].arrival_hops := Distance(f.src, s);
         if s = BRIDGE then
           assert f.dest_ring = 1 "egress flit for this ring";
           assert f.dest_stop != BRIDGE "egress flit for a bridge";
@@ -337,9 +359,6 @@ begin
         next_tracker[x].history[a] := next_tracker[x].history[a - 1];
       end;
       next_tracker[x].history[1] := issue[x];
-      if (x = TILE & take_tile) | (x = BRIDGE & take_egress) then
-        next_tracker[x].occupancy := next_tracker[x].occupancy - 1;
-      end;
       if tracker[x].hold_off > 0 then
         next_tracker[x].hold_off := tracker[x].hold_off - 1;
       end;
@@ -387,5 +406,5 @@ end;
 liveness "ring drains"
   forall q: Source do !queue[q].valid end
   & forall s: Stop do !flit_out[s].valid end
-  & tracker[TILE].occupancy = 0
-  & tracker[BRIDGE].occupancy = 0;
+  & Held(TILE) = 0
+  & Held(BRIDGE) = 0;

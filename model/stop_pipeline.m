@@ -16,9 +16,9 @@ const
   -- false, as first specified, a nearer sender can starve it for good.
   RESERVE_AFTER_TOKEN: true;
   WAIT_BOUND: 26;        -- cycles, while the tile takes every cycle
-  OVERTAKE_BOUND: 9;     -- other injections to the target while a head waits
+  OVERTAKE_BOUND: 12;    -- other injections to the target while a head waits
   WARM: 24;              -- solo cycles before the stream rate is checked
-  WINDOW: 8;             -- longest credit loop, 2 * REACH + 2
+  WINDOW: 7;             -- longest credit loop, 2 * REACH + 1
 
 type
   Stop: 0..STOPS - 1;
@@ -49,7 +49,12 @@ var
   starve_out: array [Stop] of array [Sender] of boolean;
   reserve_out: array [Stop] of boolean;
 
+  -- vectors as each sender saw them a cycle earlier
+  starve_seen: array [Sender] of array [Sender] of boolean;
+  reserve_seen: array [Sender] of boolean;
+
   -- credit tracker of the target's address buffer
+  eject: Flit;
   history: array [Age] of boolean;
   occupancy: 0..DEPTH;
   quiet: 0..PACE_GAP - 1;
@@ -77,17 +82,7 @@ end;
 
 function Loop(s: Sender): Slot;
 begin
-  return 2 * Hops(s) + 2;
-end;
-
-function OpenPromises(): 0..HISTORY;
-var count: 0..HISTORY;
-begin
-  count := 0;
-  for a: Age do
-    if history[a] then count := count + 1; end;
-  end;
-  return count;
+  return 2 * Hops(s) + 1;
 end;
 
 function Starving(s: Sender): boolean;
@@ -117,6 +112,12 @@ begin
     reserve_out[x] := false;
     for s: Sender do starve_out[x][s] := false; end;
   end;
+  for s: Sender do
+    reserve_seen[s] := false;
+    for j: Sender do starve_seen[s][j] := false; end;
+  end;
+  eject.valid := false;
+  undefine eject.src;
   for a: Age do history[a] := false; end;
   occupancy := 0;
   quiet := 0;
@@ -143,6 +144,8 @@ var
   next_wait: array [Sender] of Wait;
   next_seen: array [Sender] of boolean;
   next_passed: array [Sender] of Pass;
+  next_starve_seen: array [Sender] of array [Sender] of boolean;
+  next_reserve_seen: array [Sender] of boolean;
   refill: array [Sender] of boolean;
   inject: array [Sender] of boolean;
   others: 0..SENDERS;
@@ -150,10 +153,11 @@ var
   in_token: boolean;
   in_reserve: boolean;
   blocked: boolean;
+  yielding: boolean;
   open: 0..HISTORY;
+  room: 0..DEPTH;
   issue: boolean;
   paced: boolean;
-  arrival: boolean;
   lapse: boolean;
   count: 0..WINDOW;
   active: 0..STOPS;
@@ -162,11 +166,24 @@ begin
   refill[1] := refill1;
   refill[2] := refill2;
 
-  -- token issue from registered state
-  open := OpenPromises();
+  -- The tracker sees an ejection a cycle late and releases age 2k + 1. A
+  -- take and a lapse free their entries for this cycle's issue decision.
+  room := occupancy;
+  if eject.valid then
+    assert history[2 * Hops(eject.src) + 1] "arrival without a promise";
+    history[2 * Hops(eject.src) + 1] := false;
+    room := room + 1;
+  end;
+  if tile_ready & room > 0 then room := room - 1; end;
+  lapse := history[HISTORY];
+  history[HISTORY] := false;
+  open := 0;
+  for a: Age do
+    if history[a] then open := open + 1; end;
+  end;
   paced := open > PACE_OPEN & quiet > 0
            & (lapse_age < HISTORY | !PACE_ONLY_ON_LAPSE);
-  issue := occupancy + open < DEPTH & !paced;
+  issue := room + open < DEPTH & !paced;
 
   -- sender stops
   for s: Sender do
@@ -174,25 +191,27 @@ begin
     in_token := token_out[s + 1];
     in_reserve := reserve_out[(s + STOPS - 1) % STOPS];
 
+    -- starvation and reservation bits act from last cycle's register
     blocked := false;
     for j: Sender do
-      if j != s & starve_out[s + 1][j] then blocked := true; end;
+      if j != s & starve_seen[s][j] then blocked := true; end;
+      next_starve_seen[s][j] := j != s & starve_out[s + 1][j];
     end;
     if Starving(s) then blocked := false; end;
+    next_reserve_seen[s] := in_reserve;
 
-    inject[s] := false;
+    -- every token of the target counts against the budget while reserved
+    yielding := false;
     next_passed[s] := passed[s];
-    if head[s] & !in_flit.valid & in_token & !blocked then
-      if !in_reserve then
-        inject[s] := true;
-      elsif !PASS_BUDGET then
-        inject[s] := false;
+    if head[s] & in_token & reserve_seen[s] then
+      if !PASS_BUDGET then
+        yielding := true;
       elsif passed[s] < Budget(s) then
         next_passed[s] := passed[s] + 1;
-      else
-        inject[s] := true;
+        yielding := true;
       end;
     end;
+    inject[s] := head[s] & !in_flit.valid & in_token & !blocked & !yielding;
 
     -- ring registers
     next_flit[s] := in_flit;
@@ -229,11 +248,8 @@ begin
 
   -- target stop: eject, drop reservations, forward starvation bits
   in_flit := flit_out[TARGET - 1];
-  arrival := in_flit.valid;
-  if arrival then
-    assert history[2 * Hops(in_flit.src)] "arrival without a promise";
-    history[2 * Hops(in_flit.src)] := false;
-    assert occupancy < DEPTH "ejection buffer overflow";
+  if in_flit.valid then
+    assert room < DEPTH "ejection buffer overflow";
   end;
   assert !flit_out[TARGET].valid & !flit_out[TARGET + 1].valid "flit passes its target";
   for x := TARGET to STOPS - 1 do
@@ -247,13 +263,12 @@ begin
   end;
 
   -- credit tracker
-  lapse := history[HISTORY];
   for a := HISTORY to 2 by -1 do
     history[a] := history[a - 1];
   end;
   history[1] := issue;
-  occupancy := occupancy + (arrival ? 1 : 0)
-               - (tile_ready & occupancy > 0 ? 1 : 0);
+  occupancy := room;
+  eject := in_flit;
 
   -- fairness bookkeeping
   for s: Sender do
@@ -305,6 +320,8 @@ begin
   token_out := next_token;
   starve_out := next_starve;
   reserve_out := next_reserve;
+  starve_seen := next_starve_seen;
+  reserve_seen := next_reserve_seen;
   head := next_head;
   wait := next_wait;
   seen := next_seen;

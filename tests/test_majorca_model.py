@@ -12,11 +12,31 @@ sys.path.insert(0, str(MODEL_DIR))
 import majorca_model as model  # noqa: E402
 
 
-def test_workload_rates():
-    figures = model.scenario_workload()
-    assert figures["lowest_stop_data_flits_per_cycle"] == pytest.approx(0.30, abs=0.03)
-    assert figures["lowest_stop_data_gbytes_per_s"] == pytest.approx(11.6, abs=1.2)
-    assert figures["lowest_stop_addr_flits_per_cycle"] == pytest.approx(0.20, abs=0.03)
+def test_random_load_rates():
+    figures = model.scenario_random_load()
+    assert figures["lowest_stop_data_flits_per_cycle"] == pytest.approx(0.315, abs=0.03)
+    assert figures["lowest_stop_data_gbytes_per_s"] == pytest.approx(12.1, abs=1.2)
+    assert figures["lowest_stop_addr_flits_per_cycle"] == pytest.approx(0.187, abs=0.03)
+
+
+@pytest.fixture(scope="module")
+def saturate():
+    return model.scenario_saturate()
+
+
+def test_saturate_fills_every_data_link(saturate):
+    figures = saturate
+    assert figures["quadrant_stops"] == "6..10"
+    assert figures["lowest_data_link_load"] >= 0.99
+    assert figures["lowest_stop_data_flits_per_cycle"] >= 0.99
+    assert figures["lowest_stop_data_gbytes_per_s"] == pytest.approx(38.4, abs=0.4)
+    assert figures["ring_lowest_stop_data_flits_per_cycle"] >= 0.99
+
+
+# Address tokens that pass a sender whose slot is taken lapse only after 25
+# cycles, and they hold their entries until then.
+def test_saturate_address_rate(saturate):
+    assert saturate["lowest_stop_addr_flits_per_cycle"] == pytest.approx(0.455, abs=0.03)
 
 
 def test_bridge_latency_with_empty_queues():
@@ -26,19 +46,22 @@ def test_bridge_latency_with_empty_queues():
     assert figures == {"data_cycles": 4, "addr_cycles": 2}
 
 
-# The credit loop of an address buffer is 2k + 2 cycles, not 2k: the
-# arriving flit holds its entry until the cycle after its write, and the
-# tracker sees the free entry one cycle later.
 def test_address_stream_12_hops():
     figures = model.scenario_stream12_addr()
     assert figures["hops"] == 12
-    assert figures["flits_per_cycle"] == pytest.approx(8 / 26, abs=0.01)
+    assert figures["flits_per_cycle"] == pytest.approx(8 / 25, abs=0.01)
 
 
 def test_address_stream_4_hops():
     figures = model.scenario_stream4_addr()
     assert figures["hops"] == 4
-    assert figures["flits_per_cycle"] == pytest.approx(8 / 10, abs=0.01)
+    assert figures["flits_per_cycle"] == pytest.approx(8 / 9, abs=0.01)
+
+
+def test_address_stream_3_hops():
+    figures = model.scenario_stream3_addr()
+    assert figures["hops"] == 3
+    assert figures["flits_per_cycle"] >= 0.99
 
 
 def test_data_stream_5_hops():
