@@ -63,8 +63,9 @@
       "+test=cross_stall",
       "+test=quadrant_reset",
       "+test=bridge_reset",
-      "+test=registers",
-      "+test=random +seed=1"
+      "+test=registers +ring=1 +base=18",
+      "+test=random +seed=1 +ring=1 +base=18",
+      "+test=random +seed=2"
     ]
   },
   "macros": [

@@ -1,0 +1,1964 @@
+// Self-checking testbench of the quadrant, with a behavioural model of the rest of the ring and of the mirror quadrant
+`timescale 1ns/1ps
+
+
+module quadrant_tb;
+  import majorca_pkg::*;
+
+  localparam int EB = 0;
+  localparam int WB = 1;
+  localparam int DATA = 0;
+  localparam int ADDR = 1;
+  localparam int MIRROR = 24;
+  localparam int MAX_LINK = 8;
+  localparam int NONE = -2;
+  localparam int RANDOM = -1;
+
+  // run options
+  string test_name = "workload";
+  int    seed = 1;
+  real   period_ns = 0.833;
+  int    ring = 0;
+  int    base = 6;
+  int    link_delay = 2;
+  int    watchdog = 20000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring=%d", ring));
+    void'($value$plusargs("base=%d", base));
+    void'($value$plusargs("link_delay=%d", link_delay));
+    if (link_delay < 1 || link_delay > MAX_LINK) link_delay = 2;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Device under test
+
+  logic          ring_in_valid   [4];
+  logic [319:0]  ring_in_flit    [4];
+  logic [5:0]    ring_in_dest    [4];
+  logic [4:0]    ring_in_src     [4];
+  logic          ring_in_eject   [4];
+  logic [23:0]   ring_in_reserve [4];
+  logic [23:0]   ring_in_token   [4];
+  logic [23:0]   ring_in_starve  [4];
+  wire           ring_out_valid   [4];
+  wire  [319:0]  ring_out_flit    [4];
+  wire  [5:0]    ring_out_dest    [4];
+  wire  [4:0]    ring_out_src     [4];
+  wire           ring_out_eject   [4];
+  wire  [23:0]   ring_out_reserve [4];
+  wire  [23:0]   ring_out_token   [4];
+  wire  [23:0]   ring_out_starve  [4];
+
+  logic          tile_valid  [4][3];
+  wire           tile_ready  [4][3];
+  logic [5:0]    tile_dest   [4][3];
+  logic [319:0]  tile_flit   [4][3];
+  wire           eject_valid [4][2];
+  logic          eject_ready [4][2];
+  wire  [319:0]  eject_flit  [4][2];
+
+  wire           bridge_data_out_valid;
+  wire  [319:0]  bridge_data_out_flit;
+  wire  [5:0]    bridge_data_out_dest;
+  wire           bridge_addr_out_valid;
+  wire  [79:0]   bridge_addr_out_flit;
+  wire  [5:0]    bridge_addr_out_dest;
+  wire  [3:0]    bridge_credit_out;
+  wire           bridge_link_up_out;
+  logic          bridge_data_in_valid;
+  logic [319:0]  bridge_data_in_flit;
+  logic [5:0]    bridge_data_in_dest;
+  logic          bridge_addr_in_valid;
+  logic [79:0]   bridge_addr_in_flit;
+  logic [5:0]    bridge_addr_in_dest;
+  logic [3:0]    bridge_credit_in;
+  logic          bridge_link_up_in;
+
+  logic          reg_req;
+  logic          reg_write;
+  logic [9:0]    reg_addr;
+  logic [31:0]   reg_wdata;
+  wire           reg_ack;
+  wire  [31:0]   reg_rdata;
+
+  logic          strap_ring;
+  logic [4:0]    strap_base;
+  wire  [15:0]   scan_out;
+
+  quadrant dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .strap_ring(strap_ring),
+    .strap_base(strap_base),
+    .scan_en(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out),
+    .west_eb_data_valid(ring_in_valid[0]),
+    .west_eb_data_flit(ring_in_flit[0]),
+    .west_eb_data_dest(ring_in_dest[0]),
+    .west_eb_data_src(ring_in_src[0]),
+    .west_eb_data_eject(ring_in_eject[0]),
+    .west_eb_data_reserve(ring_in_reserve[0]),
+    .west_eb_data_token(ring_out_token[0]),
+    .west_eb_data_starve(ring_out_starve[0]),
+    .east_eb_data_valid(ring_out_valid[0]),
+    .east_eb_data_flit(ring_out_flit[0]),
+    .east_eb_data_dest(ring_out_dest[0]),
+    .east_eb_data_src(ring_out_src[0]),
+    .east_eb_data_eject(ring_out_eject[0]),
+    .east_eb_data_reserve(ring_out_reserve[0]),
+    .east_eb_data_token(ring_in_token[0]),
+    .east_eb_data_starve(ring_in_starve[0]),
+    .west_eb_addr_valid(ring_in_valid[1]),
+    .west_eb_addr_flit(ring_in_flit[1][79:0]),
+    .west_eb_addr_dest(ring_in_dest[1]),
+    .west_eb_addr_src(ring_in_src[1]),
+    .west_eb_addr_eject(ring_in_eject[1]),
+    .west_eb_addr_reserve(ring_in_reserve[1]),
+    .west_eb_addr_token(ring_out_token[1]),
+    .west_eb_addr_starve(ring_out_starve[1]),
+    .east_eb_addr_valid(ring_out_valid[1]),
+    .east_eb_addr_flit(ring_out_flit[1][79:0]),
+    .east_eb_addr_dest(ring_out_dest[1]),
+    .east_eb_addr_src(ring_out_src[1]),
+    .east_eb_addr_eject(ring_out_eject[1]),
+    .east_eb_addr_reserve(ring_out_reserve[1]),
+    .east_eb_addr_token(ring_in_token[1]),
+    .east_eb_addr_starve(ring_in_starve[1]),
+    .east_wb_data_valid(ring_in_valid[2]),
+    .east_wb_data_flit(ring_in_flit[2]),
+    .east_wb_data_dest(ring_in_dest[2]),
+    .east_wb_data_src(ring_in_src[2]),
+    .east_wb_data_eject(ring_in_eject[2]),
+    .east_wb_data_reserve(ring_in_reserve[2]),
+    .east_wb_data_token(ring_out_token[2]),
+    .east_wb_data_starve(ring_out_starve[2]),
+    .west_wb_data_valid(ring_out_valid[2]),
+    .west_wb_data_flit(ring_out_flit[2]),
+    .west_wb_data_dest(ring_out_dest[2]),
+    .west_wb_data_src(ring_out_src[2]),
+    .west_wb_data_eject(ring_out_eject[2]),
+    .west_wb_data_reserve(ring_out_reserve[2]),
+    .west_wb_data_token(ring_in_token[2]),
+    .west_wb_data_starve(ring_in_starve[2]),
+    .east_wb_addr_valid(ring_in_valid[3]),
+    .east_wb_addr_flit(ring_in_flit[3][79:0]),
+    .east_wb_addr_dest(ring_in_dest[3]),
+    .east_wb_addr_src(ring_in_src[3]),
+    .east_wb_addr_eject(ring_in_eject[3]),
+    .east_wb_addr_reserve(ring_in_reserve[3]),
+    .east_wb_addr_token(ring_out_token[3]),
+    .east_wb_addr_starve(ring_out_starve[3]),
+    .west_wb_addr_valid(ring_out_valid[3]),
+    .west_wb_addr_flit(ring_out_flit[3][79:0]),
+    .west_wb_addr_dest(ring_out_dest[3]),
+    .west_wb_addr_src(ring_out_src[3]),
+    .west_wb_addr_eject(ring_out_eject[3]),
+    .west_wb_addr_reserve(ring_out_reserve[3]),
+    .west_wb_addr_token(ring_in_token[3]),
+    .west_wb_addr_starve(ring_in_starve[3]),
+    .tile0_read_req_valid(tile_valid[0][0]), .tile0_read_req_ready(tile_ready[0][0]), .tile0_read_req_dest(tile_dest[0][0]), .tile0_read_req_flit(tile_flit[0][0][79:0]),
+    .tile0_write_req_valid(tile_valid[0][1]), .tile0_write_req_ready(tile_ready[0][1]), .tile0_write_req_dest(tile_dest[0][1]), .tile0_write_req_flit(tile_flit[0][1]),
+    .tile0_read_rsp_valid(tile_valid[0][2]), .tile0_read_rsp_ready(tile_ready[0][2]), .tile0_read_rsp_dest(tile_dest[0][2]), .tile0_read_rsp_flit(tile_flit[0][2]),
+    .tile0_addr_eject_valid(eject_valid[0][1]), .tile0_addr_eject_ready(eject_ready[0][1]), .tile0_addr_eject_flit(eject_flit[0][1][79:0]),
+    .tile0_data_eject_valid(eject_valid[0][0]), .tile0_data_eject_ready(eject_ready[0][0]), .tile0_data_eject_flit(eject_flit[0][0]),
+    .tile1_read_req_valid(tile_valid[1][0]), .tile1_read_req_ready(tile_ready[1][0]), .tile1_read_req_dest(tile_dest[1][0]), .tile1_read_req_flit(tile_flit[1][0][79:0]),
+    .tile1_write_req_valid(tile_valid[1][1]), .tile1_write_req_ready(tile_ready[1][1]), .tile1_write_req_dest(tile_dest[1][1]), .tile1_write_req_flit(tile_flit[1][1]),
+    .tile1_read_rsp_valid(tile_valid[1][2]), .tile1_read_rsp_ready(tile_ready[1][2]), .tile1_read_rsp_dest(tile_dest[1][2]), .tile1_read_rsp_flit(tile_flit[1][2]),
+    .tile1_addr_eject_valid(eject_valid[1][1]), .tile1_addr_eject_ready(eject_ready[1][1]), .tile1_addr_eject_flit(eject_flit[1][1][79:0]),
+    .tile1_data_eject_valid(eject_valid[1][0]), .tile1_data_eject_ready(eject_ready[1][0]), .tile1_data_eject_flit(eject_flit[1][0]),
+    .tile2_read_req_valid(tile_valid[2][0]), .tile2_read_req_ready(tile_ready[2][0]), .tile2_read_req_dest(tile_dest[2][0]), .tile2_read_req_flit(tile_flit[2][0][79:0]),
+    .tile2_write_req_valid(tile_valid[2][1]), .tile2_write_req_ready(tile_ready[2][1]), .tile2_write_req_dest(tile_dest[2][1]), .tile2_write_req_flit(tile_flit[2][1]),
+    .tile2_read_rsp_valid(tile_valid[2][2]), .tile2_read_rsp_ready(tile_ready[2][2]), .tile2_read_rsp_dest(tile_dest[2][2]), .tile2_read_rsp_flit(tile_flit[2][2]),
+    .tile2_addr_eject_valid(eject_valid[2][1]), .tile2_addr_eject_ready(eject_ready[2][1]), .tile2_addr_eject_flit(eject_flit[2][1][79:0]),
+    .tile2_data_eject_valid(eject_valid[2][0]), .tile2_data_eject_ready(eject_ready[2][0]), .tile2_data_eject_flit(eject_flit[2][0]),
+    .tile3_read_req_valid(tile_valid[3][0]), .tile3_read_req_ready(tile_ready[3][0]), .tile3_read_req_dest(tile_dest[3][0]), .tile3_read_req_flit(tile_flit[3][0][79:0]),
+    .tile3_write_req_valid(tile_valid[3][1]), .tile3_write_req_ready(tile_ready[3][1]), .tile3_write_req_dest(tile_dest[3][1]), .tile3_write_req_flit(tile_flit[3][1]),
+    .tile3_read_rsp_valid(tile_valid[3][2]), .tile3_read_rsp_ready(tile_ready[3][2]), .tile3_read_rsp_dest(tile_dest[3][2]), .tile3_read_rsp_flit(tile_flit[3][2]),
+    .tile3_addr_eject_valid(eject_valid[3][1]), .tile3_addr_eject_ready(eject_ready[3][1]), .tile3_addr_eject_flit(eject_flit[3][1][79:0]),
+    .tile3_data_eject_valid(eject_valid[3][0]), .tile3_data_eject_ready(eject_ready[3][0]), .tile3_data_eject_flit(eject_flit[3][0]),
+    .bridge_data_out_valid(bridge_data_out_valid),
+    .bridge_data_out_flit(bridge_data_out_flit),
+    .bridge_data_out_dest(bridge_data_out_dest),
+    .bridge_addr_out_valid(bridge_addr_out_valid),
+    .bridge_addr_out_flit(bridge_addr_out_flit),
+    .bridge_addr_out_dest(bridge_addr_out_dest),
+    .bridge_credit_out(bridge_credit_out),
+    .bridge_link_up_out(bridge_link_up_out),
+    .bridge_data_in_valid(bridge_data_in_valid),
+    .bridge_data_in_flit(bridge_data_in_flit),
+    .bridge_data_in_dest(bridge_data_in_dest),
+    .bridge_addr_in_valid(bridge_addr_in_valid),
+    .bridge_addr_in_flit(bridge_addr_in_flit),
+    .bridge_addr_in_dest(bridge_addr_in_dest),
+    .bridge_credit_in(bridge_credit_in),
+    .bridge_link_up_in(bridge_link_up_in),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Ring arithmetic
+
+  function automatic int md(int x);
+    return ((x % RING_STOPS) + RING_STOPS) % RING_STOPS;
+  endfunction
+
+  function automatic bit is_bridge(int stop);
+    return stop < RING_STOPS && stop % QUADRANT_STOPS == BRIDGE_POSITION;
+  endfunction
+
+  function automatic int bridge_of(int stop);
+    return QUADRANT_STOPS * (md(stop + 1) / QUADRANT_STOPS) + BRIDGE_POSITION;
+  endfunction
+
+  function automatic int target_of(int src, int dest);
+    return ((dest >> 5) == ring) ? (dest & 31) : bridge_of(src);
+  endfunction
+
+  function automatic int dir_to(int from, int to);
+    int d = md(to - from);
+    return (d >= 1 && d <= 12) ? EB : WB;
+  endfunction
+
+  function automatic int hops(int from, int to, int dir);
+    return dir == EB ? md(to - from) : md(from - to);
+  endfunction
+
+  function automatic int step(int stop, int dir);
+    return dir == EB ? md(stop + 1) : md(stop - 1);
+  endfunction
+
+  function automatic int reach_of(int stop);
+    return is_bridge(stop) ? BRIDGE_TOKEN_REACH : TOKEN_REACH;
+  endfunction
+
+  function automatic bit in_quad(int stop);
+    return md(stop - base) < 5;
+  endfunction
+
+  function automatic int tile_stop(int i);
+    return md(base + (i < 2 ? i : i + 1));
+  endfunction
+
+  function automatic int lane_of(int layer, int dir);
+    return dir * 2 + layer;
+  endfunction
+
+  function automatic int lane_layer(int lane);
+    return lane % 2;
+  endfunction
+
+  function automatic int lane_dir(int lane);
+    return lane / 2;
+  endfunction
+
+  // credit bit order: data eb, data wb, addr eb, addr wb
+  function automatic int credit_bit(int layer, int dir);
+    return layer * 2 + dir;
+  endfunction
+
+  function automatic int chan_layer(int r);
+    return r == 0 ? ADDR : DATA;
+  endfunction
+
+  function automatic bit legal_dest(int self_node, int dest);
+    int stop = dest & 31;
+    return stop < RING_STOPS && dest != self_node && !is_bridge(stop);
+  endfunction
+
+  function automatic int eject_depth(int stop, int layer);
+    if (is_bridge(stop)) return layer == DATA ? BRIDGE_DATA_DEPTH : BRIDGE_ADDR_DEPTH;
+    return layer == DATA ? DATA_EJECT_DEPTH : ADDR_EJECT_DEPTH;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Random numbers and payloads
+
+  int unsigned rng_state = 32'h2545_f491;
+
+  function automatic int rnd(int n);
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return n <= 1 ? 0 : int'(rng_state % n);
+  endfunction
+
+  // the flit id sits in bits 31:0, the rest is a hash of it
+  function automatic logic [319:0] payload(int id);
+    logic [319:0] p;
+    logic [31:0]  h;
+    h = id * 32'h9e37_79b1 ^ 32'h5bd1_e995;
+    p[31:0] = id;
+    for (int w = 1; w < 10; w++) begin
+      h = h ^ (h << 13);
+      h = h ^ (h >> 17);
+      h = h ^ (h << 5);
+      p[w * 32 +: 32] = h;
+    end
+    return p;
+  endfunction
+
+  function automatic bit payload_ok(int id, int layer, logic [319:0] flit);
+    logic [319:0] p = payload(id);
+    if (layer == ADDR) return flit[79:0] == p[79:0];
+    return flit == p;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Error reporting
+
+  int  errors = 0;
+  int  cyc = 0;
+  bit  checks_on = 0;
+  bit  finished = 0;
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 40) $display("[%0d] ERROR %s", cyc, msg);
+    if (errors == 40) $display("[%0d] further errors are counted but not printed", cyc);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scoreboard
+
+  typedef struct {
+    int layer;
+    int dest;
+    int inj;        // stop that injects the flit on this ring
+    int ch;         // source channel: tile requester 0..2, ring queue 0, mirror 3
+    int target;     // ejecting stop on this ring
+    int key;
+    int seq;
+    int state;      // 0 pending, 2 illegal destination
+    bit lossable;
+    bit in_dut;
+    int born;
+    int inj_cyc;    // cycle in the injecting model stop's register
+    int depart;     // cycle at the bridge port
+    int sent;       // cycle the mirror sent it
+  } rec_t;
+
+  rec_t sb [int];
+  int   seq_next [int];
+  int   last_seq [int];
+  int   next_id = 1;
+  int   delivered = 0;
+  int   created = 0;
+  bit   qloss_active = 0;
+
+  // deliveries by injecting stop, delivery point and layer
+  int   dcnt [25][25][2];
+  int   chcnt [4][3];
+
+  function automatic int new_flit(int layer, int dest, int inj, int ch, bit legal);
+    rec_t r;
+    int id = next_id;
+    next_id++;
+    created++;
+    r.layer = layer;
+    r.dest = dest;
+    r.inj = inj;
+    r.ch = ch;
+    r.target = target_of(inj, dest);
+    r.key = ((inj * 4 + ch) * 64 + dest) * 2 + layer;
+    if (!seq_next.exists(r.key)) seq_next[r.key] = 0;
+    r.seq = seq_next[r.key];
+    seq_next[r.key] = r.seq + 1;
+    r.state = legal ? 0 : 2;
+    r.lossable = 0;
+    r.in_dut = 0;
+    r.born = cyc;
+    r.inj_cyc = -1;
+    r.depart = -1;
+    r.sent = -1;
+    sb[id] = r;
+    return id;
+  endfunction
+
+  function automatic void mark_entry(int id);
+    if (!sb.exists(id)) return;
+    sb[id].in_dut = 1;
+    if (qloss_active) sb[id].lossable = 1;
+  endfunction
+
+  // workload figures: flits in each quadrant stop's outgoing registers
+  int  meas_w0 = -1;
+  int  meas_w1 = -1;
+  int  cross_cnt [4][5];
+  int  lat_tile [4][2];
+  int  lat_bridge [2];
+  int  lat_bridge_max = -1;
+  int  lat_samples = 0;
+  bit  lat_sampling = 0;
+
+  // A flit that arrives at its target in cycle a sat in the register of the
+  // stop j hops before the target in cycle a - j + 1.
+  function automatic void attribute(int inj, int tgt, int layer, int arrival);
+    int dir = dir_to(inj, tgt);
+    int n = hops(inj, tgt, dir);
+    for (int j = 1; j <= n; j++) begin
+      int x = dir == EB ? md(tgt - j) : md(tgt + j);
+      int at = arrival - j + 1;
+      if (in_quad(x) && at >= meas_w0 && at < meas_w1) cross_cnt[lane_of(layer, dir)][md(x - base)]++;
+    end
+  endfunction
+
+  // arrival = cycle at the target stop's input, or -1 when only the port is seen
+  function automatic void deliver(int id, int where, int layer, logic [319:0] flit, int dest, int src,
+                                  int arrival, string site);
+    rec_t r;
+    int expect_where;
+    if (!sb.exists(id)) begin
+      fail($sformatf("%s: flit %0d is unknown or was delivered before", site, id));
+      return;
+    end
+    r = sb[id];
+    if (r.state == 2) begin
+      fail($sformatf("%s: flit %0d with illegal destination %0d from stop %0d was delivered", site, id, r.dest, r.inj));
+      sb.delete(id);
+      return;
+    end
+    expect_where = r.target == md(base + BRIDGE_POSITION) ? MIRROR : r.target;
+    if (r.layer != layer)
+      fail($sformatf("%s: flit %0d of layer %0d delivered on layer %0d", site, id, r.layer, layer));
+    if (where != expect_where)
+      fail($sformatf("%s: flit %0d from stop %0d to node %0d delivered at %0d, expected %0d",
+                     site, id, r.inj, r.dest, where, expect_where));
+    if (!payload_ok(id, layer, flit))
+      fail($sformatf("%s: flit %0d payload corrupted", site, id));
+    if (dest >= 0 && dest != r.dest)
+      fail($sformatf("%s: flit %0d dest %0d, expected %0d", site, id, dest, r.dest));
+    if (src >= 0 && src != r.inj)
+      fail($sformatf("%s: flit %0d src %0d, expected %0d", site, id, src, r.inj));
+    if (last_seq.exists(r.key) && r.seq <= last_seq[r.key])
+      fail($sformatf("%s: flit %0d from stop %0d to node %0d out of order (seq %0d after %0d)",
+                     site, id, r.inj, r.dest, r.seq, last_seq[r.key]));
+    last_seq[r.key] = r.seq;
+    delivered++;
+    dcnt[r.inj][where][layer]++;
+    if (in_quad(r.inj) && r.ch < 3 && r.inj != md(base + BRIDGE_POSITION))
+      chcnt[md(r.inj - base) < 2 ? md(r.inj - base) : md(r.inj - base) - 1][r.ch]++;
+    if (lat_sampling && r.inj_cyc >= 0)
+      for (int i = 0; i < 4; i++)
+        if (tile_stop(i) == where)
+          lat_tile[i][layer] = cyc - (r.inj_cyc + hops(r.inj, where, dir_to(r.inj, where)) - 1);
+    if (meas_w0 >= 0) begin
+      int a = arrival;
+      if (a < 0 && where == MIRROR) a = r.depart - lat_bridge[layer];
+      else if (a < 0) begin
+        for (int i = 0; i < 4; i++)
+          if (tile_stop(i) == where) a = cyc - lat_tile[i][layer];
+      end
+      attribute(r.inj, r.target, layer, a);
+    end
+    sb.delete(id);
+  endfunction
+
+  function automatic int outstanding();
+    int n = 0;
+    foreach (sb[id]) if (sb[id].state == 0 && !sb[id].lossable) n++;
+    return n;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Traffic configuration (set by the run sequence)
+
+  int  out_fix  [4][24];
+  int  out_rate [4][24];
+  int  tile_fix  [4][3];
+  int  tile_rate [4][3];
+  int  mir_fix  [2];
+  int  mir_rate [2];
+  int  sink_pct [24];
+  int  tile_rdy [4][2];
+  int  tile_slow [4][2];
+  int  out_thr [2][24];
+  int  cross_pct = 10;
+  int  focus_pct = 50;
+  int  illegal_pct = 0;
+  bit  avoid [24];
+  bit  gen_on = 0;
+  int  illegal_sent [4];
+  int  tq [4][3][$];
+
+  function automatic void clear_traffic();
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = NONE;
+        out_rate[l][s] = 0;
+      end
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = NONE;
+        tile_rate[i][r] = 0;
+      end
+    for (int l = 0; l < 2; l++) begin
+      mir_fix[l] = NONE;
+      mir_rate[l] = 0;
+    end
+    for (int s = 0; s < 24; s++) avoid[s] = 0;
+  endfunction
+
+  function automatic int pick_dest(int src, int xpct);
+    for (int tries = 0; tries < 100; tries++) begin
+      int stop = rnd(100) < focus_pct ? tile_stop(rnd(4)) : rnd(24);
+      int rg = rnd(100) < xpct ? 1 - ring : ring;
+      if (is_bridge(stop)) continue;
+      if (rg == ring && (stop == src || avoid[stop])) continue;
+      return rg * 32 + stop;
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick_lane_dest(int src, int lane);
+    for (int tries = 0; tries < 8; tries++) begin
+      int d = pick_dest(src, is_bridge(src) ? 0 : cross_pct);
+      if (d >= 0 && dir_to(src, target_of(src, d)) == lane_dir(lane)) return d;
+    end
+    return -1;
+  endfunction
+
+  int illegal_list [$];
+
+  function automatic void build_illegal_list(int self_node);
+    illegal_list.delete();
+    for (int rg = 0; rg < 2; rg++) begin
+      for (int s = 24; s < 32; s++) illegal_list.push_back(rg * 32 + s);
+      for (int b = BRIDGE_POSITION; b < RING_STOPS; b += QUADRANT_STOPS) illegal_list.push_back(rg * 32 + b);
+    end
+    illegal_list.push_back(self_node);
+  endfunction
+
+  function automatic int pick_illegal(int self_node);
+    build_illegal_list(self_node);
+    return illegal_list[rnd(illegal_list.size())];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Outside stops: registers, trackers, queues and sinks
+
+  logic          ov   [4][24];
+  logic [319:0]  oflit[4][24];
+  logic [5:0]    odest[4][24];
+  logic [4:0]    osrc [4][24];
+  logic          oej  [4][24];
+  logic [23:0]   otok [4][24];
+  logic [23:0]   ostv [4][24];
+  logic [23:0]   ores [4][24];
+  logic          nv   [4][24];
+  logic [319:0]  nflit[4][24];
+  logic [5:0]    ndest[4][24];
+  logic [4:0]    nsrc [4][24];
+  logic          nej  [4][24];
+  logic [23:0]   ntok [4][24];
+  logic [23:0]   nstv [4][24];
+  logic [23:0]   nres [4][24];
+
+  logic [25:0]   hist [4][24];
+  int            hold [4][24];
+  int            last_lapse [4][24];
+  int            last_issue [4][24];
+  int            wcnt [4][24];
+  bit            wflag [4][24];
+  int            wpass [4][24];
+  int            srcq  [4][24][$];
+  int            sinkq [4][24][$];
+  logic [23:0]   tok_drop [4][24];
+  logic [23:0]   stv_drop [4][24];
+  bit            outer_rst = 1;
+
+  // token and starvation bits dropped at their reach
+  function automatic void build_masks();
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        tok_drop[l][s] = '0;
+        stv_drop[l][s] = '0;
+        for (int t = 0; t < 24; t++) begin
+          int d = lane_dir(l) == EB ? md(t - s) : md(s - t);
+          if (d >= reach_of(t)) tok_drop[l][s][t] = 1'b1;
+          if (d >= STARVE_REACH) stv_drop[l][s][t] = 1'b1;
+        end
+      end
+  endfunction
+
+  // bits that may leave the quadrant's edges
+  logic [23:0] tok_allowed [4];
+  logic [23:0] stv_allowed [4];
+  logic [23:0] res_allowed [4];
+
+  function automatic void build_edge_masks();
+    for (int l = 0; l < 4; l++) begin
+      int edge_stop = lane_dir(l) == EB ? base : md(base + 4);
+      int flit_edge = lane_dir(l) == EB ? md(base + 4) : base;
+      tok_allowed[l] = '0;
+      stv_allowed[l] = '0;
+      res_allowed[l] = '0;
+      for (int t = 0; t < 24; t++) begin
+        int d = lane_dir(l) == EB ? md(t - edge_stop) : md(edge_stop - t);
+        int f = lane_dir(l) == EB ? md(t - flit_edge) : md(flit_edge - t);
+        if (d < reach_of(t)) tok_allowed[l][t] = 1'b1;
+        if (d < STARVE_REACH) stv_allowed[l][t] = 1'b1;
+        if (f >= 1 && f <= 12) res_allowed[l][t] = 1'b1;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Mirror quadrant across the bridge link
+
+  bit            m_rst = 1;
+  int            m_settle = LINK_SETTLE;
+  bit            m_stall = 0;
+  int            m_drain_pct = 100;
+  int            m_occ [4];
+  int            m_grant [4];
+  int            m_credit [4];
+  int            m_sendq [2][$];
+  int            m_discarded = 0;
+
+  logic          d2m_dv [MAX_LINK];
+  logic [319:0]  d2m_df [MAX_LINK];
+  logic [5:0]    d2m_dd [MAX_LINK];
+  logic          d2m_av [MAX_LINK];
+  logic [79:0]   d2m_af [MAX_LINK];
+  logic [5:0]    d2m_ad [MAX_LINK];
+  logic [3:0]    d2m_cr [MAX_LINK];
+  logic          d2m_up [MAX_LINK];
+  logic          m2d_dv [MAX_LINK];
+  logic [319:0]  m2d_df [MAX_LINK];
+  logic [5:0]    m2d_dd [MAX_LINK];
+  logic          m2d_av [MAX_LINK];
+  logic [79:0]   m2d_af [MAX_LINK];
+  logic [5:0]    m2d_ad [MAX_LINK];
+  logic [3:0]    m2d_cr [MAX_LINK];
+  logic          m2d_up [MAX_LINK];
+
+  // --------------------------------------------------------------------------
+  // Register port requests from the run sequence
+
+  bit            rq_valid = 0;
+  bit            rq_write = 0;
+  int            rq_addr = 0;
+  logic [31:0]   rq_wdata = '0;
+  bit            rq_done = 0;
+  logic [31:0]   rq_rdata = '0;
+  int            rq_ack_cyc = 0;
+
+  // --------------------------------------------------------------------------
+  // Per-cycle model
+
+  int   low_cycles = 0;
+  int   release_cyc = -1000;
+  bit   in_reset_check;
+  logic [3:0] lu_in_hist = '0;
+  logic [1:0] lu_out_hist = '0;
+  int   slow_wait [4][2];
+
+  // Loop bounds of the per-cycle model are set at run time to keep the loops
+  // rolled. Unrolled, the model gives C++ too large to compile.
+  int   lanes;
+  int   stops;
+  int   tiles;
+  int   chans;
+  int   layers;
+  logic          tv_next [4][3];
+  logic [5:0]    td_next [4][3];
+  logic [319:0]  tf_next [4][3];
+  logic          er_next [4][2];
+  logic          riv [4];
+  logic [319:0]  rif [4];
+  logic [5:0]    rid [4];
+  logic [4:0]    ris [4];
+  logic          rie [4];
+  logic [23:0]   rir [4];
+  logic [23:0]   rit [4];
+  logic [23:0]   ristv [4];
+
+  always @(posedge clk) begin : model
+    int now;
+    logic          iv, iej;
+    logic [319:0]  ifl;
+    logic [5:0]    ide;
+    logic [4:0]    isr;
+    logic [23:0]   itok, istv, ires;
+    int            fu, tu, nx, id, t, k, occ, open, depth, layer, dir, h;
+    bit            arrive, bypass, issue, pace, has_head, starving, reserving;
+    bit            slot_free, tok_ok, stv_ok, can, res_hit, inject;
+    logic          rx_dv, rx_av, rx_up;
+    logic [319:0]  rx_df;
+    logic [79:0]   rx_af;
+    logic [5:0]    rx_dd, rx_ad;
+    logic [3:0]    rx_cr, new_cr;
+    logic          out_dv, out_av;
+    logic [319:0]  out_df;
+    logic [79:0]   out_af;
+    logic [5:0]    out_dd, out_ad;
+    bit            up, far;
+
+    now = cyc;
+
+    // reset bookkeeping
+    if (!rst_n) low_cycles++;
+    else begin
+      if (low_cycles > 0) release_cyc = now;
+      low_cycles = 0;
+    end
+    in_reset_check = !rst_n && low_cycles > 4;
+    if (!rst_n && low_cycles > 4) checks_on = 1;
+
+    // nothing may move while the quadrant is in reset
+    if (in_reset_check) begin
+      for (int i = 0; i < tiles; i++) begin
+        for (int r = 0; r < chans; r++)
+          if (tile_ready[i][r] !== 1'b0) fail($sformatf("tile%0d requester %0d ready high in reset", i, r));
+        for (int l = 0; l < layers; l++)
+          if (eject_valid[i][l] !== 1'b0) fail($sformatf("tile%0d eject valid (layer %0d) high in reset", i, l));
+      end
+      for (int l = 0; l < lanes; l++)
+        if (ring_out_valid[l] !== 1'b0) fail($sformatf("ring lane %0d valid high in reset", l));
+      if (bridge_data_out_valid !== 1'b0 || bridge_addr_out_valid !== 1'b0)
+        fail("bridge link valid high in reset");
+      if (bridge_credit_out !== 4'd0) fail("bridge credit pulse in reset");
+      if (bridge_link_up_out !== 1'b0) fail("bridge link up in reset");
+      if (reg_ack !== 1'b0) fail("reg_ack high in reset");
+    end
+
+    // link-up stays low for the settle time after reset
+    if (checks_on && bridge_link_up_out === 1'b1 && now < release_cyc + LINK_SETTLE)
+      fail($sformatf("bridge_link_up_out high %0d cycles after reset release", now - release_cyc));
+
+    // quadrant edges
+    if (checks_on && rst_n) begin
+      for (int l = 0; l < lanes; l++) begin
+        if (ring_out_valid[l] === 1'b1) begin
+          id = ring_out_flit[l][31:0];
+          if (!sb.exists(id) || sb[id].state != 0)
+            fail($sformatf("lane %0d: unknown flit %0d leaves the quadrant", l, id));
+          else begin
+            if (!payload_ok(id, lane_layer(l), ring_out_flit[l]))
+              fail($sformatf("lane %0d: flit %0d payload corrupted at the quadrant edge", l, id));
+            if (ring_out_dest[l] != sb[id].dest || ring_out_src[l] != sb[id].inj)
+              fail($sformatf("lane %0d: flit %0d leaves with dest %0d src %0d, expected %0d %0d",
+                             l, id, ring_out_dest[l], ring_out_src[l], sb[id].dest, sb[id].inj));
+            sb[id].in_dut = 0;
+          end
+        end
+        if ((ring_out_token[l] & ~tok_allowed[l]) != 0)
+          fail($sformatf("lane %0d: token bits %06h leave the quadrant beyond their reach", l, ring_out_token[l] & ~tok_allowed[l]));
+        if ((ring_out_starve[l] & ~stv_allowed[l]) != 0)
+          fail($sformatf("lane %0d: starvation bits %06h leave the quadrant beyond their reach", l, ring_out_starve[l] & ~stv_allowed[l]));
+        if ((ring_out_reserve[l] & ~res_allowed[l]) != 0)
+          fail($sformatf("lane %0d: reservation bits %06h leave the quadrant for passed targets", l, ring_out_reserve[l] & ~res_allowed[l]));
+        if (ring_in_valid[l]) mark_entry(int'(ring_in_flit[l][31:0]));
+      end
+    end
+
+    // ---- outside stops
+    if (outer_rst) begin
+      for (int l = 0; l < lanes; l++)
+        for (int s = 0; s < stops; s++) begin
+          nv[l][s] = 0; nflit[l][s] = '0; ndest[l][s] = '0; nsrc[l][s] = '0; nej[l][s] = 0;
+          ntok[l][s] = '0; nstv[l][s] = '0; nres[l][s] = '0;
+          hist[l][s] = '0; hold[l][s] = HISTORY; last_lapse[l][s] = -1000; last_issue[l][s] = -1000;
+          wcnt[l][s] = 0; wflag[l][s] = 0; wpass[l][s] = 0;
+          sinkq[l][s].delete();
+        end
+    end else begin
+      for (int l = 0; l < lanes; l++) begin
+        layer = lane_layer(l);
+        dir = lane_dir(l);
+        for (int s = 0; s < stops; s++) begin
+          if (in_quad(s)) continue;
+          fu = dir == EB ? md(s - 1) : md(s + 1);
+          tu = dir == EB ? md(s + 1) : md(s - 1);
+          nx = step(s, dir);
+          if (in_quad(fu)) begin
+            iv = ring_out_valid[l] === 1'b1; ifl = ring_out_flit[l]; ide = ring_out_dest[l];
+            isr = ring_out_src[l]; iej = ring_out_eject[l]; ires = ring_out_reserve[l];
+            if (layer == ADDR) ifl[319:80] = '0;
+          end else begin
+            iv = ov[l][fu]; ifl = oflit[l][fu]; ide = odest[l][fu]; isr = osrc[l][fu];
+            iej = oej[l][fu]; ires = ores[l][fu];
+          end
+          if (in_quad(tu)) begin
+            itok = ring_out_token[l]; istv = ring_out_starve[l];
+          end else begin
+            itok = otok[l][tu]; istv = ostv[l][tu];
+          end
+          if (!checks_on) begin
+            iv = 0; itok = '0; istv = '0; ires = '0;
+          end
+          depth = eject_depth(s, layer);
+
+          // ejection
+          arrive = iv && iej;
+          if (iv && !iej && target_of(isr, ide) == s)
+            fail($sformatf("stop %0d lane %0d: flit %0d for this stop arrives without its eject bit", s, l, ifl[31:0]));
+          if (arrive && target_of(isr, ide) != s)
+            fail($sformatf("stop %0d lane %0d: flit %0d for node %0d from %0d has its eject bit set here", s, l, ifl[31:0], ide, isr));
+          bypass = 0;
+          if (rnd(100) < sink_pct[s]) begin
+            if (sinkq[l][s].size() > 0) void'(sinkq[l][s].pop_front());
+            else if (arrive) bypass = 1;
+          end
+          if (arrive) begin
+            k = hops(isr, s, dir);
+            if (2 * k <= HISTORY && hist[l][s][2 * k]) hist[l][s][2 * k] = 1'b0;
+            else if (hold[l][s] == 0)
+              fail($sformatf("stop %0d lane %0d: flit %0d from stop %0d (%0d hops) arrives with no open promise",
+                             s, l, ifl[31:0], isr, k));
+            deliver(int'(ifl[31:0]), s, layer, ifl, ide, isr, now, $sformatf("stop %0d", s));
+            if (!bypass) sinkq[l][s].push_back(int'(ifl[31:0]));
+          end
+          occ = sinkq[l][s].size();
+          if (occ > depth) fail($sformatf("stop %0d lane %0d: ejection buffer overflow (%0d of %0d)", s, l, occ, depth));
+
+          // credit tracker
+          open = $countones(hist[l][s][25:1]);
+          pace = layer == ADDR && open > 2 && now - last_lapse[l][s] <= HISTORY;
+          issue = hold[l][s] == 0 && occ + open < depth && (!pace || now - last_issue[l][s] >= 3);
+          if (hist[l][s][25]) last_lapse[l][s] = now;
+          if (issue) last_issue[l][s] = now;
+          hist[l][s] = {hist[l][s][24:1], issue, 1'b0};
+          if (hold[l][s] > 0) hold[l][s]--;
+
+          // injection
+          has_head = srcq[l][s].size() > 0;
+          t = 0; k = 0; h = 0;
+          if (has_head) begin
+            h = srcq[l][s][0];
+            t = sb[h].target;
+            k = hops(s, t, dir);
+          end
+          starving = has_head && wcnt[l][s] > out_thr[layer][s] && wflag[l][s];
+          reserving = has_head && wcnt[l][s] > out_thr[layer][s] && !wflag[l][s];
+          slot_free = !iv || iej;
+          tok_ok = has_head && itok[t];
+          stv_ok = (istv & ~(24'd1 << s)) == 0 || starving;
+          can = has_head && slot_free && tok_ok && stv_ok;
+          res_hit = has_head && ires[t] && wpass[l][s] < 12 - k;
+          inject = can && !res_hit;
+          if (can && res_hit) wpass[l][s]++;
+          if (!has_head || inject) begin
+            wcnt[l][s] = 0; wflag[l][s] = 0; wpass[l][s] = 0;
+          end else begin
+            if (wcnt[l][s] < 511) wcnt[l][s]++;
+            if (tok_ok) wflag[l][s] = 1;
+          end
+
+          // outgoing vectors
+          ntok[l][s] = itok & ~tok_drop[l][s];
+          if (inject) ntok[l][s][t] = 1'b0;
+          ntok[l][s][s] = issue;
+          nstv[l][s] = istv & ~stv_drop[l][s];
+          nstv[l][s][s] = starving;
+          nres[l][s] = ires;
+          nres[l][s][s] = 1'b0;
+          if (reserving) nres[l][s][t] = 1'b1;
+
+          // outgoing flit
+          if (inject) begin
+            void'(srcq[l][s].pop_front());
+            nv[l][s] = 1; nflit[l][s] = payload(h); ndest[l][s] = sb[h].dest; nsrc[l][s] = s;
+            nej[l][s] = t == nx;
+            if (layer == ADDR) nflit[l][s][319:80] = '0;
+            sb[h].inj_cyc = now + 1;
+          end else if (iv && !iej) begin
+            nv[l][s] = 1; nflit[l][s] = ifl; ndest[l][s] = ide; nsrc[l][s] = isr;
+            nej[l][s] = target_of(isr, ide) == nx;
+          end else begin
+            nv[l][s] = 0; nflit[l][s] = '0; ndest[l][s] = '0; nsrc[l][s] = '0; nej[l][s] = 0;
+          end
+        end
+      end
+    end
+
+    // ---- tile ports
+    // drive values are gathered in copies and assigned as whole arrays
+    tv_next = tile_valid;
+    td_next = tile_dest;
+    tf_next = tile_flit;
+    er_next = eject_ready;
+    for (int i = 0; i < tiles; i++) begin
+      for (int r = 0; r < chans; r++) begin
+        if (outer_rst) tv_next[i][r] = 1'b0;
+        else if (tile_valid[i][r] && tile_ready[i][r] === 1'b1) begin
+          id = tq[i][r].pop_front();
+          if (sb.exists(id) && sb[id].state == 2) illegal_sent[i] |= 1 << r;
+          else mark_entry(id);
+          tv_next[i][r] = 1'b0;
+        end
+        if (!outer_rst && !tv_next[i][r] && tq[i][r].size() > 0) begin
+          id = tq[i][r][0];
+          tv_next[i][r] = 1'b1;
+          td_next[i][r] = 6'(sb[id].dest);
+          tf_next[i][r] = payload(id);
+        end
+      end
+      for (int l = 0; l < layers; l++) begin
+        if (eject_valid[i][l] === 1'b1 && eject_ready[i][l]) begin
+          deliver(int'(eject_flit[i][l][31:0]), tile_stop(i), l,
+                  l == ADDR ? {240'd0, eject_flit[i][l][79:0]} : eject_flit[i][l], -1, -1, -1,
+                  $sformatf("tile%0d eject", i));
+          slow_wait[i][l] = tile_slow[i][l];
+        end
+        if (slow_wait[i][l] > 0) begin
+          slow_wait[i][l]--;
+          er_next[i][l] = 1'b0;
+        end else if (tile_slow[i][l] > 0) er_next[i][l] = 1'b1;
+        else er_next[i][l] = rnd(100) < tile_rdy[i][l];
+      end
+    end
+    tile_valid <= tv_next;
+    tile_dest <= td_next;
+    tile_flit <= tf_next;
+    eject_ready <= er_next;
+
+    // ---- bridge port, seen from our side
+    if (checks_on) begin
+      if (bridge_data_out_valid === 1'b1) bridge_departure(DATA, int'(bridge_data_out_flit[31:0]), bridge_data_out_flit, bridge_data_out_dest, now);
+      if (bridge_addr_out_valid === 1'b1) bridge_departure(ADDR, int'(bridge_addr_out_flit[31:0]), {240'd0, bridge_addr_out_flit}, bridge_addr_out_dest, now);
+      if ((bridge_data_out_valid === 1'b1 || bridge_addr_out_valid === 1'b1) && lu_in_hist[2:0] == 3'b000)
+        fail("bridge sends a flit while the far side's link-up has been low for three cycles");
+      if (bridge_credit_out !== 4'd0 && rst_n && (lu_in_hist[2:0] == 3'b000 || lu_out_hist == 2'b00))
+        fail($sformatf("bridge grants credits %b while a side of the link is down", bridge_credit_out));
+    end
+    lu_in_hist = {lu_in_hist[2:0], bridge_link_up_in};
+    lu_out_hist = {lu_out_hist[0], bridge_link_up_out === 1'b1};
+
+    // ---- mirror
+    rx_dv = d2m_dv[link_delay - 1]; rx_df = d2m_df[link_delay - 1]; rx_dd = d2m_dd[link_delay - 1];
+    rx_av = d2m_av[link_delay - 1]; rx_af = d2m_af[link_delay - 1]; rx_ad = d2m_ad[link_delay - 1];
+    rx_cr = d2m_cr[link_delay - 1]; rx_up = d2m_up[link_delay - 1];
+    for (int j = MAX_LINK - 1; j > 0; j--) begin
+      d2m_dv[j] = d2m_dv[j - 1]; d2m_df[j] = d2m_df[j - 1]; d2m_dd[j] = d2m_dd[j - 1];
+      d2m_av[j] = d2m_av[j - 1]; d2m_af[j] = d2m_af[j - 1]; d2m_ad[j] = d2m_ad[j - 1];
+      d2m_cr[j] = d2m_cr[j - 1]; d2m_up[j] = d2m_up[j - 1];
+    end
+    d2m_dv[0] = bridge_data_out_valid === 1'b1; d2m_df[0] = bridge_data_out_flit; d2m_dd[0] = bridge_data_out_dest;
+    d2m_av[0] = bridge_addr_out_valid === 1'b1; d2m_af[0] = bridge_addr_out_flit; d2m_ad[0] = bridge_addr_out_dest;
+    d2m_cr[0] = bridge_credit_out; d2m_up[0] = bridge_link_up_out === 1'b1;
+
+    out_dv = 0; out_av = 0; out_df = '0; out_af = '0; out_dd = '0; out_ad = '0; new_cr = '0;
+    if (m_rst) begin
+      for (int q = 0; q < lanes; q++) begin m_occ[q] = 0; m_grant[q] = 0; m_credit[q] = 0; end
+      m_settle = LINK_SETTLE;
+    end else begin
+      up = m_settle == 0;
+      far = rx_up;
+      if (rx_dv) mirror_receive(DATA, rx_df, rx_dd, up);
+      if (rx_av) mirror_receive(ADDR, {240'd0, rx_af}, rx_ad, up);
+      for (int q = 0; q < lanes; q++) begin
+        if (!up || !far) m_credit[q] = 0;
+        else begin
+          m_credit[q] += rx_cr[q];
+          if (m_credit[q] > INGRESS_DEPTH)
+            fail($sformatf("mirror holds %0d credits for ingress queue %0d of depth %0d", m_credit[q], q, INGRESS_DEPTH));
+        end
+        if (!far) m_grant[q] = 0;
+        if (!m_stall && m_occ[q] > 0 && rnd(100) < m_drain_pct) m_occ[q]--;
+        if (up && far && m_occ[q] + m_grant[q] < INGRESS_DEPTH) begin
+          new_cr[q] = 1'b1;
+          m_grant[q]++;
+        end
+      end
+      for (int l = 0; l < layers; l++) begin
+        if (up && far && m_sendq[l].size() > 0) begin
+          id = m_sendq[l][0];
+          h = credit_bit(l, dir_to(md(base + BRIDGE_POSITION), sb[id].target));
+          if (m_credit[h] > 0) begin
+            m_credit[h]--;
+            void'(m_sendq[l].pop_front());
+            mark_entry(id);
+            sb[id].sent = now + 1;
+            if (l == DATA) begin out_dv = 1; out_df = payload(id); out_dd = sb[id].dest; end
+            else begin out_av = 1; out_af = payload(id); out_ad = sb[id].dest; end
+          end
+        end
+      end
+      if (m_settle > 0) m_settle--;
+    end
+    for (int j = MAX_LINK - 1; j > 0; j--) begin
+      m2d_dv[j] = m2d_dv[j - 1]; m2d_df[j] = m2d_df[j - 1]; m2d_dd[j] = m2d_dd[j - 1];
+      m2d_av[j] = m2d_av[j - 1]; m2d_af[j] = m2d_af[j - 1]; m2d_ad[j] = m2d_ad[j - 1];
+      m2d_cr[j] = m2d_cr[j - 1]; m2d_up[j] = m2d_up[j - 1];
+    end
+    m2d_dv[0] = out_dv; m2d_df[0] = out_df; m2d_dd[0] = out_dd;
+    m2d_av[0] = out_av; m2d_af[0] = out_af; m2d_ad[0] = out_ad;
+    m2d_cr[0] = new_cr; m2d_up[0] = !m_rst && m_settle == 0;
+    bridge_data_in_valid <= m2d_dv[link_delay - 1];
+    bridge_data_in_flit  <= m2d_df[link_delay - 1];
+    bridge_data_in_dest  <= m2d_dd[link_delay - 1];
+    bridge_addr_in_valid <= m2d_av[link_delay - 1];
+    bridge_addr_in_flit  <= m2d_af[link_delay - 1];
+    bridge_addr_in_dest  <= m2d_ad[link_delay - 1];
+    bridge_credit_in     <= m2d_cr[link_delay - 1];
+    bridge_link_up_in    <= m2d_up[link_delay - 1];
+
+    // ---- register port
+    if (outer_rst) reg_req <= 1'b0;
+    else if (reg_req) begin
+      if (reg_ack === 1'b1) begin
+        rq_rdata = reg_rdata;
+        rq_done = 1;
+        rq_ack_cyc = now;
+        reg_req <= 1'b0;
+      end
+    end else begin
+      if (reg_ack === 1'b1 && checks_on) fail("reg_ack without a request");
+      if (rq_valid && !rq_done) begin
+        reg_req <= 1'b1;
+        reg_write <= rq_write;
+        reg_addr <= rq_addr[9:0];
+        reg_wdata <= rq_wdata;
+      end
+    end
+    if (!rq_valid) rq_done = 0;
+
+    // ---- traffic generators
+    if (gen_on && !outer_rst) begin
+      for (int l = 0; l < lanes; l++)
+        for (int s = 0; s < stops; s++) begin
+          if (in_quad(s) || out_fix[l][s] == NONE || srcq[l][s].size() >= 3 || rnd(100) >= out_rate[l][s]) continue;
+          t = out_fix[l][s] == RANDOM ? pick_lane_dest(s, l) : out_fix[l][s];
+          if (t >= 0) srcq[l][s].push_back(new_flit(lane_layer(l), t, s, 0, 1));
+        end
+      for (int i = 0; i < tiles; i++)
+        for (int r = 0; r < chans; r++) begin
+          if (tile_fix[i][r] == NONE || tq[i][r].size() >= 3 || rnd(100) >= tile_rate[i][r]) continue;
+          if (rnd(100) < illegal_pct) t = pick_illegal(ring * 32 + tile_stop(i));
+          else t = tile_fix[i][r] == RANDOM ? pick_dest(tile_stop(i), cross_pct) : tile_fix[i][r];
+          if (t >= 0) tq[i][r].push_back(new_flit(chan_layer(r), t, tile_stop(i), r, legal_dest(ring * 32 + tile_stop(i), t)));
+        end
+      for (int l = 0; l < layers; l++) begin
+        if (mir_fix[l] == NONE || m_sendq[l].size() >= 3 || rnd(100) >= mir_rate[l]) continue;
+        t = mir_fix[l];
+        if (t == RANDOM) begin
+          t = pick_dest(md(base + BRIDGE_POSITION), 0);
+          if (t >= 0) t = ring * 32 + (t & 31);
+        end
+        if (t >= 0) m_sendq[l].push_back(new_flit(l, t, md(base + BRIDGE_POSITION), 3, 1));
+      end
+    end
+
+    // ---- commit the outside registers and drive the quadrant's edges
+    for (int l = 0; l < lanes; l++)
+      for (int s = 0; s < stops; s++) begin
+        ov[l][s] = nv[l][s]; oflit[l][s] = nflit[l][s]; odest[l][s] = ndest[l][s]; osrc[l][s] = nsrc[l][s];
+        oej[l][s] = nej[l][s]; otok[l][s] = ntok[l][s]; ostv[l][s] = nstv[l][s]; ores[l][s] = nres[l][s];
+      end
+    for (int l = 0; l < lanes; l++) begin
+      fu = lane_dir(l) == EB ? md(base - 1) : md(base + 5);
+      tu = lane_dir(l) == EB ? md(base + 5) : md(base - 1);
+      riv[l] = ov[l][fu];
+      rif[l] = oflit[l][fu];
+      rid[l] = odest[l][fu];
+      ris[l] = osrc[l][fu];
+      rie[l] = oej[l][fu];
+      rir[l] = ores[l][fu];
+      rit[l] = otok[l][tu];
+      ristv[l] = ostv[l][tu];
+    end
+    ring_in_valid <= riv;
+    ring_in_flit <= rif;
+    ring_in_dest <= rid;
+    ring_in_src <= ris;
+    ring_in_eject <= rie;
+    ring_in_reserve <= rir;
+    ring_in_token <= rit;
+    ring_in_starve <= ristv;
+
+    if (now >= watchdog && !finished) begin
+      fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, now));
+      end_run();
+    end
+    cyc = now + 1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bridge link helpers
+
+  function automatic void bridge_departure(int layer, int id, logic [319:0] flit, logic [5:0] dest, int now);
+    if (!sb.exists(id) || sb[id].state != 0) begin
+      fail($sformatf("bridge port: unknown flit %0d on layer %0d", id, layer));
+      return;
+    end
+    if (!payload_ok(id, layer, flit)) fail($sformatf("bridge port: flit %0d payload corrupted", id));
+    if (dest != sb[id].dest) fail($sformatf("bridge port: flit %0d dest %0d, expected %0d", id, dest, sb[id].dest));
+    if (sb[id].target != md(base + BRIDGE_POSITION))
+      fail($sformatf("bridge port: flit %0d for node %0d from stop %0d does not belong on the link", id, sb[id].dest, sb[id].inj));
+    sb[id].in_dut = 0;
+    sb[id].depart = now;
+    if (lat_sampling && sb[id].inj_cyc >= 0) begin
+      int arrival = sb[id].inj_cyc + hops(sb[id].inj, sb[id].target, dir_to(sb[id].inj, sb[id].target)) - 1;
+      int lat = now - arrival;
+      if (lat > lat_bridge_max) lat_bridge_max = lat;
+      if (lat > lat_bridge[layer]) lat_bridge[layer] = lat;
+      lat_samples++;
+    end
+  endfunction
+
+  function automatic void mirror_receive(int layer, logic [319:0] flit, logic [5:0] dest, bit up);
+    int id = flit[31:0];
+    int q = credit_bit(layer, dir_to(md(base + BRIDGE_POSITION), dest[4:0]));
+    if (!up) begin
+      // in flight across the mirror's reset: lost, and the mirror discards it
+      m_discarded++;
+      if (sb.exists(id)) sb[id].lossable = 1;
+      return;
+    end
+    if (m_grant[q] == 0) fail($sformatf("mirror: flit %0d arrives for ingress queue %0d without a credit", id, q));
+    else m_grant[q]--;
+    m_occ[q]++;
+    if (m_occ[q] > INGRESS_DEPTH) fail($sformatf("mirror: ingress queue %0d overflows", q));
+    deliver(id, MIRROR, layer, flit, dest, -1, -1, "mirror");
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run sequence helpers
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic reg_access(bit write, int addr, logic [31:0] wdata, output logic [31:0] rdata);
+    int start = cyc;
+    while (rq_done) @(negedge clk);
+    rq_write = write;
+    rq_addr = addr;
+    rq_wdata = wdata;
+    rq_valid = 1;
+    while (!rq_done) begin
+      @(negedge clk);
+      if (cyc - start > 400) begin
+        fail($sformatf("register access to %03h not acknowledged", addr));
+        break;
+      end
+    end
+    rdata = rq_rdata;
+    rq_valid = 0;
+    @(negedge clk);
+  endtask
+
+  task automatic reg_wr(int addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, addr, data, unused);
+  endtask
+
+  task automatic reg_expect(int addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_access(0, addr, '0, data);
+    if (data !== expected) fail($sformatf("register %03h (%s) reads %08h, expected %08h", addr, what, data, expected));
+  endtask
+
+  function automatic int slice_addr(int slice, int offset);
+    return slice * 128 + offset;
+  endfunction
+
+  function automatic int stop_node(int slice);
+    return ring * 32 + tile_stop(slice - 1);
+  endfunction
+
+  task automatic quad_reset(int len);
+    @(negedge clk);
+    rst_n = 0;
+    qloss_active = 1;
+    foreach (sb[id]) if (sb[id].in_dut) sb[id].lossable = 1;
+    cycles(len);
+    rst_n = 1;
+    cycles(10);
+    qloss_active = 0;
+  endtask
+
+  task automatic mirror_reset(int len);
+    @(negedge clk);
+    foreach (sb[id])
+      if (sb[id].sent >= cyc - link_delay - 3 && sb[id].state == 0) sb[id].lossable = 1;
+    m_rst = 1;
+    cycles(len);
+    m_rst = 0;
+  endtask
+
+  task automatic wait_link();
+    int start = cyc;
+    while (!(bridge_link_up_out === 1'b1 && m_settle == 0 && !m_rst)) begin
+      @(negedge clk);
+      if (cyc - start > 300) begin
+        fail("bridge link does not come up");
+        break;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    lanes = 4;
+    stops = RING_STOPS;
+    tiles = 4;
+    chans = 3;
+    layers = 2;
+    rng_state = 32'h2545_f491 ^ (seed * 32'h0100_0193);
+    strap_ring = ring[0];
+    strap_base = base[4:0];
+    build_masks();
+    build_edge_masks();
+    clear_traffic();
+    for (int s = 0; s < 24; s++) begin
+      sink_pct[s] = 100;
+      out_thr[DATA][s] = THRESHOLD_RESET;
+      out_thr[ADDR][s] = THRESHOLD_RESET;
+    end
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < 2; l++) begin
+        tile_rdy[i][l] = 100;
+        tile_slow[i][l] = 0;
+        lat_tile[i][l] = 3;
+      end
+    lat_bridge[0] = 0;
+    lat_bridge[1] = 0;
+    rst_n = 0;
+    m_rst = 1;
+    outer_rst = 1;
+    cycles(8);
+    rst_n = 1;
+    outer_rst = 0;
+    m_rst = 0;
+    wait_link();
+    cycles(HISTORY + 5);
+  endtask
+
+  task automatic release_stalls();
+    for (int s = 0; s < 24; s++) sink_pct[s] = 100;
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < 2; l++) begin
+        tile_rdy[i][l] = 100;
+        tile_slow[i][l] = 0;
+      end
+    m_stall = 0;
+    m_drain_pct = 100;
+  endtask
+
+  // stop new traffic, let everything drain, then check for losses
+  task automatic drain_and_check();
+    int start;
+    int lost_ok = 0;
+    int shown = 0;
+    gen_on = 0;
+    release_stalls();
+    start = cyc;
+    while (outstanding() > 0 && cyc - start < 4000) cycles(20);
+    cycles(100);
+    foreach (sb[id]) begin
+      if (sb[id].state != 0) continue;
+      if (sb[id].lossable) lost_ok++;
+      else begin
+        if (shown < 8)
+          fail($sformatf("flit %0d (layer %0d) from stop %0d channel %0d to node %0d, made in cycle %0d, never delivered",
+                         id, sb[id].layer, sb[id].inj, sb[id].ch, sb[id].dest, sb[id].born));
+        else errors++;
+        shown++;
+      end
+    end
+    if (shown > 0) $display("%0d flits lost", shown);
+    if (bridge_link_up_out === 1'b1 && !m_rst && m_settle == 0)
+      for (int q = 0; q < 4; q++)
+        if (m_credit[q] != INGRESS_DEPTH)
+          fail($sformatf("mirror holds %0d credits for ingress queue %0d when idle, expected %0d", m_credit[q], q, INGRESS_DEPTH));
+    $display("run %s: %0d flits made, %0d delivered, %0d lost in resets as allowed, %0d discarded by the mirror",
+             test_name, created, delivered, lost_ok, m_discarded);
+  endtask
+
+  function automatic void end_run();
+    finished = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "BENCH FAIL");
+    end
+  endfunction
+
+  // deliveries from and to chosen stops between two snapshots
+  typedef int count_t [25][25][2];
+
+  function automatic int flow_count(count_t a, count_t b, int from, int to, int layer);
+    int n = 0;
+    for (int s = 0; s < 25; s++)
+      for (int w = 0; w < 25; w++)
+        for (int l = 0; l < 2; l++)
+          if ((from < 0 || s == from) && (to < 0 || w == to) && (layer < 0 || l == layer))
+            n += b[s][w][l] - a[s][w][l];
+    return n;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Runs
+
+  // Every link of the quadrant carries one flit a cycle in every lane. Each
+  // tile, the bridge and the two memory stops beside the quadrant are the end
+  // of one short stream per lane and the start of the next, so no slot is
+  // left empty (positions are relative to the base stop, 5 and -1 outside):
+  //   eastbound: -1 -> 0, 0 -> bridge (cross-ring), bridge -> 4 (from the
+  //   mirror), 4 -> 5
+  //   westbound: 5 -> 3, 3 -> 1, 1 -> -1
+  // The rest of the ring runs one-hop streams, into and out of its bridges.
+  task automatic run_workload();
+    int w0, w1;
+    int other = (1 - ring) * 32;
+    real data_min, addr_min, rate;
+    string names [4] = '{"eb data", "eb addr", "wb data", "wb addr"};
+
+    // bridge latency and ejection latencies on an idle ring
+    lat_sampling = 1;
+    for (int rep = 0; rep < 4; rep++)
+      for (int l = 0; l < 2; l++) begin
+        int id;
+        id = new_flit(l, other + md(base + 3 + rep), md(base - 1), 0, 1);
+        srcq[lane_of(l, EB)][md(base - 1)].push_back(id);
+        cycles(40);
+      end
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < 2; l++) begin
+        int src = i < 2 ? md(base - 1) : md(base + 5);
+        int dir = i < 2 ? EB : WB;
+        srcq[lane_of(l, dir)][src].push_back(new_flit(l, ring * 32 + tile_stop(i), src, 0, 1));
+        cycles(40);
+      end
+    lat_sampling = 0;
+    for (int i = 0; i < 4; i++)
+      $display("tile%0d ejection latency: data %0d, address %0d cycles", i, lat_tile[i][DATA], lat_tile[i][ADDR]);
+
+    // streams
+    clear_traffic();
+    for (int s = 0; s < 24; s++) begin
+      if (in_quad(s)) continue;
+      for (int l = 0; l < 2; l++) begin
+        int e = md(s + 1);
+        int w = md(s - 1);
+        int de = is_bridge(e) ? other + md(e + 1) : ring * 32 + e;
+        int dw = is_bridge(w) ? other + md(w - 1) : ring * 32 + w;
+        if (is_bridge(s)) begin
+          de = ring * 32 + e;
+          dw = ring * 32 + w;
+        end
+        out_fix[lane_of(l, EB)][s] = in_quad(e) ? NONE : de;
+        out_fix[lane_of(l, WB)][s] = in_quad(w) ? NONE : dw;
+        out_rate[lane_of(l, EB)][s] = 100;
+        out_rate[lane_of(l, WB)][s] = 100;
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      out_fix[lane_of(l, EB)][md(base - 1)] = ring * 32 + base;
+      out_fix[lane_of(l, WB)][md(base + 5)] = ring * 32 + md(base + 3);
+      out_fix[lane_of(l, WB)][md(base - 1)] = ring * 32 + md(base - 2);
+      out_fix[lane_of(l, EB)][md(base + 5)] = ring * 32 + md(base + 6);
+      mir_fix[l] = ring * 32 + md(base + 4);
+      mir_rate[l] = 100;
+    end
+    for (int r = 0; r < 3; r++) begin
+      tile_fix[0][r] = other + base;
+      tile_fix[1][r] = ring * 32 + md(base - 1);
+      tile_fix[2][r] = ring * 32 + md(base + 1);
+      tile_fix[3][r] = ring * 32 + md(base + 5);
+      for (int i = 0; i < 4; i++) tile_rate[i][r] = 100;
+    end
+    gen_on = 1;
+    cycles(400);
+    w0 = cyc + 100;
+    w1 = w0 + 3000;
+    for (int l = 0; l < 4; l++)
+      for (int p = 0; p < 5; p++) cross_cnt[l][p] = 0;
+    meas_w0 = w0;
+    meas_w1 = w1;
+    cycles(w1 - cyc + 60);
+    drain_and_check();
+
+    data_min = 1.0e9;
+    addr_min = 1.0e9;
+    for (int p = 0; p < 5; p++)
+      for (int l = 0; l < 4; l++) begin
+        rate = real'(cross_cnt[l][p]) / real'(w1 - w0);
+        $display("position %0d %s: %.4f flits a cycle", p, names[l], rate);
+        if (lane_layer(l) == DATA && rate < data_min) data_min = rate;
+        if (lane_layer(l) == ADDR && rate < addr_min) addr_min = rate;
+      end
+    if (lat_samples == 0) fail("no bridge latency sample was taken");
+    $display("FIGURE stop_data_gbytes_per_s %.2f", data_min * 32.0 / period_ns);
+    $display("FIGURE stop_addr_flits_per_cycle %.3f", addr_min);
+    $display("FIGURE bridge_latency_cycles %0d", lat_bridge_max);
+  endtask
+
+  // one tile stops draining; traffic for the other destinations keeps its rate
+  task automatic run_tile_stall();
+    count_t s0, s1, s2, s3;
+    int victim = md(base + 3);
+    int before_count, during_count, tile1_before, tile1_during;
+    clear_traffic();
+    cross_pct = 10;
+    avoid[victim] = 1;
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = RANDOM;
+        out_rate[l][s] = 12;
+      end
+    // dedicated senders to the stalled tile
+    out_fix[lane_of(DATA, EB)][md(base - 2)] = ring * 32 + victim;
+    out_rate[lane_of(DATA, EB)][md(base - 2)] = 50;
+    out_fix[lane_of(ADDR, WB)][md(base + 7)] = ring * 32 + victim;
+    out_rate[lane_of(ADDR, WB)][md(base + 7)] = 50;
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 25;
+      end
+    tile_fix[1][1] = ring * 32 + victim;
+    tile_rate[1][1] = 60;
+    for (int l = 0; l < 2; l++) begin
+      mir_fix[l] = RANDOM;
+      mir_rate[l] = 20;
+    end
+    gen_on = 1;
+    cycles(500);
+    s0 = dcnt;
+    tile1_before = chcnt[1][0] + chcnt[1][2];
+    cycles(800);
+    s1 = dcnt;
+    tile1_before = chcnt[1][0] + chcnt[1][2] - tile1_before;
+    tile_rdy[2][DATA] = 0;
+    tile_rdy[2][ADDR] = 0;
+    cycles(400);
+    s2 = dcnt;
+    tile1_during = chcnt[1][0] + chcnt[1][2];
+    cycles(800);
+    s3 = dcnt;
+    tile1_during = chcnt[1][0] + chcnt[1][2] - tile1_during;
+    before_count = flow_count(s0, s1, -1, -1, -1) - flow_count(s0, s1, -1, victim, -1);
+    during_count = flow_count(s2, s3, -1, -1, -1) - flow_count(s2, s3, -1, victim, -1);
+    $display("deliveries to other destinations: %0d before the stall, %0d during (800 cycles each)", before_count, during_count);
+    $display("tile1 read requests and responses: %0d before, %0d during", tile1_before, tile1_during);
+    if (flow_count(s2, s3, -1, victim, -1) != 0) fail("the stalled tile took flits");
+    if (during_count < before_count * 85 / 100) fail("traffic to other destinations slowed down while one tile was stalled");
+    if (tile1_during < tile1_before * 85 / 100) fail("tile1's other requesters slowed down behind its stalled destination");
+    tile_rdy[2][DATA] = 100;
+    tile_rdy[2][ADDR] = 100;
+    cycles(300);
+    drain_and_check();
+  endtask
+
+  function automatic real rate_of(count_t a, count_t b, int from, int to, int layer, int window);
+    return real'(flow_count(a, b, from, to, layer)) / real'(window);
+  endfunction
+
+  // address stream over 12 hops is held to 8/24 by the credit loop
+  task automatic run_far_address();
+    count_t s0, s1;
+    real r_in, r_out, r_data;
+    int far_src = md(base + 12);
+    int far_dst = md(base + 16);
+    clear_traffic();
+    out_fix[lane_of(ADDR, EB)][far_src] = ring * 32 + base;
+    out_rate[lane_of(ADDR, EB)][far_src] = 100;
+    out_fix[lane_of(DATA, EB)][far_src] = ring * 32 + base;
+    out_rate[lane_of(DATA, EB)][far_src] = 100;
+    tile_fix[3][0] = ring * 32 + far_dst;
+    tile_rate[3][0] = 100;
+    gen_on = 1;
+    cycles(400);
+    s0 = dcnt;
+    cycles(2400);
+    s1 = dcnt;
+    r_in = rate_of(s0, s1, far_src, base, ADDR, 2400);
+    r_data = rate_of(s0, s1, far_src, base, DATA, 2400);
+    r_out = rate_of(s0, s1, md(base + 4), far_dst, ADDR, 2400);
+    $display("12-hop address stream into tile0: %.3f flits a cycle (8/24 = 0.333)", r_in);
+    $display("12-hop data stream into tile0: %.3f flits a cycle", r_data);
+    $display("12-hop address stream from tile3: %.3f flits a cycle", r_out);
+    if (r_in < 0.29 || r_in > 0.345) fail($sformatf("12-hop address stream into tile0 runs at %.3f, expected about 0.333", r_in));
+    if (r_out < 0.29 || r_out > 0.345) fail($sformatf("12-hop address stream from tile3 runs at %.3f, expected about 0.333", r_out));
+    if (r_data < 0.95) fail($sformatf("12-hop data stream into tile0 runs at %.3f, expected 1", r_data));
+    drain_and_check();
+  endtask
+
+  // streams over a few hops run at a flit a cycle
+  task automatic run_near_streams();
+    count_t s0, s1;
+    real r [4];
+    clear_traffic();
+    out_fix[lane_of(DATA, EB)][md(base - 5)] = ring * 32 + base;
+    out_rate[lane_of(DATA, EB)][md(base - 5)] = 100;
+    out_fix[lane_of(ADDR, EB)][md(base - 3)] = ring * 32 + md(base + 1);
+    out_rate[lane_of(ADDR, EB)][md(base - 3)] = 100;
+    tile_fix[3][1] = ring * 32 + md(base + 9);
+    tile_rate[3][1] = 100;
+    tile_fix[3][2] = ring * 32 + md(base + 9);
+    tile_rate[3][2] = 100;
+    tile_fix[2][0] = ring * 32 + md(base + 7);
+    tile_rate[2][0] = 100;
+    gen_on = 1;
+    cycles(400);
+    s0 = dcnt;
+    cycles(2000);
+    s1 = dcnt;
+    r[0] = rate_of(s0, s1, md(base - 5), base, DATA, 2000);
+    r[1] = rate_of(s0, s1, md(base - 3), md(base + 1), ADDR, 2000);
+    r[2] = rate_of(s0, s1, md(base + 4), md(base + 9), DATA, 2000);
+    r[3] = rate_of(s0, s1, md(base + 3), md(base + 7), ADDR, 2000);
+    $display("5-hop data stream into tile0: %.3f flits a cycle", r[0]);
+    $display("4-hop address stream into tile1: %.3f flits a cycle", r[1]);
+    $display("5-hop data stream from tile3: %.3f flits a cycle", r[2]);
+    $display("4-hop address stream from tile2: %.3f flits a cycle", r[3]);
+    if (r[0] < 0.95) fail($sformatf("5-hop data stream into tile0 runs at %.3f, expected 1", r[0]));
+    if (r[1] < 0.95) fail($sformatf("4-hop address stream into tile1 runs at %.3f, expected 1", r[1]));
+    if (r[2] < 0.95) fail($sformatf("5-hop data stream from tile3 runs at %.3f, expected 1", r[2]));
+    if (r[3] < 0.95) fail($sformatf("4-hop address stream from tile2 runs at %.3f, expected 1", r[3]));
+    drain_and_check();
+  endtask
+
+  task automatic set_all_thresholds(int value);
+    for (int slice = 0; slice < 5; slice++) begin
+      reg_wr(slice_addr(slice, 2), value);
+      reg_wr(slice_addr(slice, 3), value);
+    end
+    for (int s = 0; s < 24; s++) begin
+      out_thr[DATA][s] = value < THRESHOLD_FLOOR ? THRESHOLD_FLOOR : value;
+      out_thr[ADDR][s] = value < THRESHOLD_FLOOR ? THRESHOLD_FLOOR : value;
+    end
+  endtask
+
+  task automatic run_starvation();
+    count_t s0, s1, sw [10];
+    int tile2_rate, through;
+    int slow = md(base + 4);
+    int sources [3] = '{md(base + 1), md(base + 2), md(base + 3)};
+
+    // tile2 must win slots on a full eastbound data lane while tile3 is stalled
+    clear_traffic();
+    for (int j = 1; j <= 3; j++) begin
+      out_fix[lane_of(DATA, EB)][md(base - j)] = ring * 32 + md(base + 4 + j);
+      out_rate[lane_of(DATA, EB)][md(base - j)] = 100;
+    end
+    tile_fix[2][1] = ring * 32 + md(base + 5);
+    tile_rate[2][1] = 100;
+    tile_fix[0][2] = ring * 32 + slow;
+    tile_rate[0][2] = 100;
+    tile_rdy[3][DATA] = 0;
+    gen_on = 1;
+    cycles(300);
+    s0 = dcnt;
+    cycles(1200);
+    s1 = dcnt;
+    tile2_rate = flow_count(s0, s1, md(base + 3), -1, DATA);
+    through = flow_count(s0, s1, -1, -1, DATA) - flow_count(s0, s1, -1, slow, DATA);
+    $display("full eastbound lane: tile2 injected %0d, %0d data flits delivered in 1200 cycles", tile2_rate, through);
+    if (tile2_rate < 1200 / 40) fail($sformatf("slot-starving tile2 got %0d flits in 1200 cycles", tile2_rate));
+    if (through < 1200 * 80 / 100) fail($sformatf("eastbound data lane carried %0d flits in 1200 cycles", through));
+    gen_on = 0;
+    drain_and_check();
+
+    // three senders 3, 2 and 1 hops from a slow tile, threshold at the floor
+    set_all_thresholds(10);
+    reg_expect(slice_addr(1, 2), THRESHOLD_FLOOR, "DATA_THRESHOLD after writing 10");
+    clear_traffic();
+    tile_fix[1][0] = ring * 32 + slow; tile_rate[1][0] = 100;
+    tile_fix[1][1] = ring * 32 + slow; tile_rate[1][1] = 100;
+    tile_fix[2][0] = ring * 32 + slow; tile_rate[2][0] = 100;
+    tile_fix[2][1] = ring * 32 + slow; tile_rate[2][1] = 100;
+    mir_fix[DATA] = ring * 32 + slow; mir_rate[DATA] = 100;
+    mir_fix[ADDR] = ring * 32 + slow; mir_rate[ADDR] = 100;
+    tile_slow[3][DATA] = 20;
+    tile_slow[3][ADDR] = 20;
+    gen_on = 1;
+    cycles(600);
+    for (int w = 0; w < 8; w++) begin
+      sw[w] = dcnt;
+      cycles(400);
+    end
+    sw[8] = dcnt;
+    for (int w = 0; w < 8; w++)
+      for (int j = 0; j < 3; j++)
+        for (int l = 0; l < 2; l++)
+          if (flow_count(sw[w], sw[w + 1], sources[j], slow, l) == 0)
+            fail($sformatf("sender %0d hops from the slow tile got no layer-%0d flit through in cycles %0d..%0d",
+                           3 - j, l, 600 + 400 * w, 1000 + 400 * w));
+    for (int j = 0; j < 3; j++)
+      $display("sender %0d hops away: %0d data, %0d address flits in 3200 cycles", 3 - j,
+               flow_count(sw[0], sw[8], sources[j], slow, DATA), flow_count(sw[0], sw[8], sources[j], slow, ADDR));
+    drain_and_check();
+  endtask
+
+  task automatic check_error_bits(logic [2:0] expected [4], string when);
+    for (int i = 0; i < 4; i++)
+      reg_expect(slice_addr(i + 1, 1), {29'd0, expected[i]}, $sformatf("ERROR of u_stop%0d %s", i, when));
+  endtask
+
+  task automatic send_illegal(int i, int r, int dest);
+    int id = new_flit(chan_layer(r), dest, tile_stop(i), r, 0);
+    @(negedge clk);
+    tq[i][r].push_back(id);
+  endtask
+
+  task automatic run_illegal_dest();
+    logic [2:0] expected [4];
+    clear_traffic();
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 20;
+      end
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = RANDOM;
+        out_rate[l][s] = 10;
+      end
+    gen_on = 1;
+    cycles(200);
+    for (int i = 0; i < 4; i++) expected[i] = 3'b000;
+    check_error_bits(expected, "before any illegal flit");
+
+    // one requester per tile, all three on tile3
+    send_illegal(0, 0, ring * 32 + 27);
+    send_illegal(1, 1, ring * 32 + tile_stop(1));
+    send_illegal(1, 1, (1 - ring) * 32 + 31);
+    send_illegal(2, 2, (1 - ring) * 32 + 14);
+    send_illegal(3, 0, ring * 32 + tile_stop(3));
+    send_illegal(3, 1, ring * 32 + md(base + 2));
+    send_illegal(3, 2, (1 - ring) * 32 + 24);
+    // the same stop number on the other ring is a legal node
+    tq[1][0].push_back(new_flit(ADDR, (1 - ring) * 32 + tile_stop(1), tile_stop(1), 0, 1));
+    cycles(100);
+    expected[0] = 3'b001; expected[1] = 3'b010; expected[2] = 3'b100; expected[3] = 3'b111;
+    check_error_bits(expected, "after the first illegal flits");
+
+    // write one clears, write zero keeps
+    reg_wr(slice_addr(4, 1), 32'h1);
+    reg_wr(slice_addr(1, 1), 32'h0);
+    expected[3] = 3'b110;
+    check_error_bits(expected, "after partial clears");
+    for (int i = 0; i < 4; i++) reg_wr(slice_addr(i + 1, 1), 32'h7);
+    for (int i = 0; i < 4; i++) expected[i] = 3'b000;
+    check_error_bits(expected, "after clearing");
+
+    // every illegal destination on every requester
+    for (int i = 0; i < 4; i++) begin
+      build_illegal_list(ring * 32 + tile_stop(i));
+      for (int n = 0; n < illegal_list.size(); n++) begin
+        int dest = illegal_list[n];
+        for (int r = 0; r < 3; r++) send_illegal(i, r, dest);
+        cycles(2);
+      end
+    end
+    cycles(100);
+    for (int i = 0; i < 4; i++) expected[i] = 3'b111;
+    check_error_bits(expected, "after every illegal destination");
+    for (int i = 0; i < 4; i++)
+      if (illegal_sent[i] != 7) fail($sformatf("tile%0d: not every illegal flit was accepted", i));
+    for (int i = 0; i < 4; i++) reg_wr(slice_addr(i + 1, 1), 32'hffff_ffff);
+    for (int i = 0; i < 4; i++) expected[i] = 3'b000;
+    check_error_bits(expected, "after the final clear");
+    drain_and_check();
+    check_error_bits(expected, "at the end");
+  endtask
+
+  // the mirror stops draining; traffic that does not cross keeps moving
+  task automatic run_cross_stall();
+    count_t s0, s1, s2, s3;
+    int before_count, during_count, cross_during;
+    int other = (1 - ring) * 32;
+    clear_traffic();
+    cross_pct = 0;
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = RANDOM;
+        out_rate[l][s] = 12;
+      end
+    for (int l = 0; l < 2; l++) begin
+      out_fix[lane_of(l, EB)][md(base - 1)] = other + 10;
+      out_rate[lane_of(l, EB)][md(base - 1)] = 60;
+      mir_fix[l] = RANDOM;
+      mir_rate[l] = 30;
+    end
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 20;
+      end
+    tile_fix[0][1] = other + 3;  tile_rate[0][1] = 60;
+    tile_fix[1][0] = other + 16; tile_rate[1][0] = 60;
+    tile_fix[2][2] = other + 9;  tile_rate[2][2] = 60;
+    tile_fix[3][1] = other + 22; tile_rate[3][1] = 60;
+    gen_on = 1;
+    cycles(500);
+    s0 = dcnt;
+    cycles(800);
+    s1 = dcnt;
+    m_stall = 1;
+    cycles(400);
+    s2 = dcnt;
+    cycles(800);
+    s3 = dcnt;
+    before_count = flow_count(s0, s1, -1, -1, -1) - flow_count(s0, s1, -1, MIRROR, -1);
+    during_count = flow_count(s2, s3, -1, -1, -1) - flow_count(s2, s3, -1, MIRROR, -1);
+    cross_during = flow_count(s2, s3, -1, MIRROR, -1);
+    $display("deliveries on this ring: %0d before the mirror stalls, %0d during (800 cycles each); %0d crossed during",
+             before_count, during_count, cross_during);
+    if (cross_during != 0) fail("flits crossed while the mirror's ingress was full");
+    if (during_count < before_count * 85 / 100) fail("traffic on this ring slowed down behind the stalled cross-ring target");
+    m_stall = 0;
+    cycles(300);
+    drain_and_check();
+  endtask
+
+  task automatic run_quadrant_reset();
+    logic [31:0] data;
+    clear_traffic();
+    cross_pct = 10;
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = RANDOM;
+        out_rate[l][s] = 15;
+      end
+    // address streams over 12 hops keep tokens of the tiles in use across the reset
+    out_fix[lane_of(ADDR, EB)][md(base + 12)] = ring * 32 + base;
+    out_rate[lane_of(ADDR, EB)][md(base + 12)] = 100;
+    out_fix[lane_of(ADDR, EB)][md(base - 8)] = ring * 32 + md(base + 4);
+    out_rate[lane_of(ADDR, EB)][md(base - 8)] = 100;
+    out_fix[lane_of(ADDR, WB)][md(base + 12)] = ring * 32 + md(base + 1);
+    out_rate[lane_of(ADDR, WB)][md(base + 12)] = 100;
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 30;
+      end
+    for (int l = 0; l < 2; l++) begin
+      mir_fix[l] = RANDOM;
+      mir_rate[l] = 30;
+    end
+    gen_on = 1;
+    cycles(800);
+    reg_wr(slice_addr(1, 2), 100);
+    reg_expect(slice_addr(1, 2), 100, "DATA_THRESHOLD of u_stop0 before the reset");
+
+    // Tiles stop draining at the reset, so flits admitted by tokens issued
+    // before it pile up in the address buffers and must fit.
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < 2; l++) tile_rdy[i][l] = 0;
+    fork
+      quad_reset(6);
+      begin
+        cycles(2);
+        reg_access(0, slice_addr(0, 0), '0, data);
+      end
+    join
+    if (data !== {26'd0, ring[0], base[4:0]}) fail($sformatf("QUAD_ID read across the reset returned %08h", data));
+    if (rq_ack_cyc <= release_cyc) fail("register request acknowledged before reset ended");
+    cycles(60);
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < 2; l++) tile_rdy[i][l] = 100;
+    reg_expect(slice_addr(1, 2), THRESHOLD_RESET, "DATA_THRESHOLD of u_stop0 after the reset");
+    wait_link();
+    cycles(1200);
+    drain_and_check();
+  endtask
+
+  task automatic run_bridge_reset();
+    logic [31:0] status;
+    int other = (1 - ring) * 32;
+    clear_traffic();
+    cross_pct = 30;
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = RANDOM;
+        out_rate[l][s] = 10;
+      end
+    for (int l = 0; l < 2; l++) begin
+      out_fix[lane_of(l, EB)][md(base - 1)] = other + 11;
+      out_rate[lane_of(l, EB)][md(base - 1)] = 50;
+      mir_fix[l] = RANDOM;
+      mir_rate[l] = 70;
+    end
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 40;
+      end
+    m_drain_pct = 70;
+    gen_on = 1;
+    cycles(700);
+    reg_expect(slice_addr(0, 1), 32'h3, "BRIDGE_STATUS with the link up");
+
+    fork
+      mirror_reset(30);
+      begin
+        cycles(12);
+        reg_expect(slice_addr(0, 1), 32'h1, "BRIDGE_STATUS while the far side is in reset");
+      end
+    join
+    wait_link();
+    cycles(10);
+    reg_expect(slice_addr(0, 1), 32'h3, "BRIDGE_STATUS after the far side is back");
+    cycles(700);
+    mirror_reset(2);
+    wait_link();
+    cycles(700);
+    mirror_reset(2);
+    cycles(9);
+    mirror_reset(2);
+    wait_link();
+    cycles(600);
+    drain_and_check();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    int values [10] = '{10, 0, 39, 40, 41, 64, 200, 255, 32'hffff_ff2a, 32'h100};
+    int expect_values [10] = '{40, 40, 40, 40, 41, 64, 200, 255, 42, 40};
+
+    // reset values
+    reg_expect(slice_addr(0, 0), {26'd0, ring[0], base[4:0]}, "QUAD_ID");
+    reg_expect(slice_addr(0, 1), 32'h3, "BRIDGE_STATUS");
+    for (int slice = 0; slice < 5; slice++) begin
+      reg_expect(slice_addr(slice, 2), THRESHOLD_RESET, "DATA_THRESHOLD reset value");
+      reg_expect(slice_addr(slice, 3), THRESHOLD_RESET, "ADDR_THRESHOLD reset value");
+    end
+    for (int slice = 1; slice < 5; slice++) begin
+      reg_expect(slice_addr(slice, 0), stop_node(slice), "STOP_ID");
+      reg_expect(slice_addr(slice, 1), 0, "ERROR reset value");
+    end
+    for (int slice = 0; slice < 8; slice++)
+      foreach (values[n]) begin
+        int offset = n == 0 ? 4 : n == 1 ? 5 : n == 2 ? 7 : n == 3 ? 8 : n == 4 ? 15 : n == 5 ? 16 : n == 6 ? 63 : n == 7 ? 64 : n == 8 ? 100 : 127;
+        if (slice >= 5) offset = n < 4 ? n : offset;
+        reg_wr(slice_addr(slice, offset), 32'hffff_ffff);
+        reg_expect(slice_addr(slice, offset), 0, $sformatf("unmapped slice %0d offset %0d", slice, offset));
+      end
+
+    // thresholds and their floor
+    for (int slice = 0; slice < 5; slice++)
+      for (int offset = 2; offset < 4; offset++)
+        foreach (values[n]) begin
+          reg_wr(slice_addr(slice, offset), values[n]);
+          reg_expect(slice_addr(slice, offset), expect_values[n],
+                     $sformatf("threshold slice %0d offset %0d after writing %0h", slice, offset, values[n]));
+        end
+
+    // read-only and write-one-to-clear registers ignore other writes
+    reg_wr(slice_addr(0, 0), 32'hffff_ffff);
+    reg_expect(slice_addr(0, 0), {26'd0, ring[0], base[4:0]}, "QUAD_ID after a write");
+    reg_wr(slice_addr(0, 1), 32'h0);
+    reg_expect(slice_addr(0, 1), 32'h3, "BRIDGE_STATUS after a write");
+    for (int slice = 1; slice < 5; slice++) begin
+      reg_wr(slice_addr(slice, 0), 32'h0);
+      reg_expect(slice_addr(slice, 0), stop_node(slice), "STOP_ID after a write");
+      reg_wr(slice_addr(slice, 1), 32'hffff_ffff);
+      reg_expect(slice_addr(slice, 1), 0, "ERROR after writing ones");
+    end
+    for (int slice = 0; slice < 5; slice++) begin
+      reg_wr(slice_addr(slice, 2), 77 + slice);
+      reg_wr(slice_addr(slice, 3), 90 + slice);
+    end
+    for (int slice = 5; slice < 8; slice++) reg_wr(slice_addr(slice, 2), 50);
+    for (int slice = 0; slice < 5; slice++) begin
+      reg_expect(slice_addr(slice, 2), 77 + slice, "DATA_THRESHOLD kept");
+      reg_expect(slice_addr(slice, 3), 90 + slice, "ADDR_THRESHOLD kept");
+    end
+
+    // a request held across a reset is served after it
+    fork
+      quad_reset(8);
+      begin
+        cycles(3);
+        reg_access(0, slice_addr(1, 2), '0, data);
+      end
+    join
+    if (data !== THRESHOLD_RESET) fail($sformatf("DATA_THRESHOLD read across the reset returned %08h", data));
+    if (rq_ack_cyc <= release_cyc) fail("register request acknowledged before reset ended");
+    reg_expect(slice_addr(0, 0), {26'd0, ring[0], base[4:0]}, "QUAD_ID after the reset");
+    reg_expect(slice_addr(2, 0), stop_node(2), "STOP_ID after the reset");
+    wait_link();
+    reg_expect(slice_addr(0, 1), 32'h3, "BRIDGE_STATUS after the reset");
+
+    // light traffic to finish
+    clear_traffic();
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 10;
+      end
+    gen_on = 1;
+    cycles(300);
+    drain_and_check();
+  endtask
+
+  task automatic run_random();
+    logic [2:0] expected [4];
+    int thr;
+    clear_traffic();
+    cross_pct = 5 + rnd(25);
+    focus_pct = 30 + rnd(50);
+    illegal_pct = 2;
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 24; s++) begin
+        out_fix[l][s] = RANDOM;
+        out_rate[l][s] = 5 + rnd(30);
+      end
+    for (int i = 0; i < 4; i++)
+      for (int r = 0; r < 3; r++) begin
+        tile_fix[i][r] = RANDOM;
+        tile_rate[i][r] = 10 + rnd(60);
+      end
+    for (int l = 0; l < 2; l++) begin
+      mir_fix[l] = RANDOM;
+      mir_rate[l] = 10 + rnd(50);
+    end
+    thr = THRESHOLD_FLOOR + rnd(60);
+    set_all_thresholds(thr);
+    reg_expect(slice_addr(3, 3), thr, "ADDR_THRESHOLD set at random");
+    gen_on = 1;
+    for (int phase = 0; phase < 12; phase++) begin
+      for (int i = 0; i < 4; i++)
+        for (int l = 0; l < 2; l++) tile_rdy[i][l] = rnd(4) == 0 ? rnd(30) : 60 + rnd(41);
+      for (int s = 0; s < 24; s++) sink_pct[s] = rnd(5) == 0 ? rnd(20) : 70 + rnd(31);
+      m_stall = rnd(6) == 0;
+      m_drain_pct = 50 + rnd(51);
+      cycles(250);
+    end
+    illegal_pct = 0;
+    drain_and_check();
+    for (int i = 0; i < 4; i++) expected[i] = illegal_sent[i][2:0];
+    check_error_bits(expected, "after random traffic");
+  endtask
+
+  initial begin
+    #1;
+    start_up();
+    case (test_name)
+      "workload":       begin watchdog = 12000; run_workload(); end
+      "tile_stall":     begin watchdog = 12000; run_tile_stall(); end
+      "far_address":    begin watchdog = 12000; run_far_address(); end
+      "near_streams":   begin watchdog = 12000; run_near_streams(); end
+      "starvation":     begin watchdog = 16000; run_starvation(); end
+      "illegal_dest":   begin watchdog = 12000; run_illegal_dest(); end
+      "cross_stall":    begin watchdog = 12000; run_cross_stall(); end
+      "quadrant_reset": begin watchdog = 12000; run_quadrant_reset(); end
+      "bridge_reset":   begin watchdog = 12000; run_bridge_reset(); end
+      "registers":      begin watchdog = 12000; run_registers(); end
+      "random":         begin watchdog = 16000; run_random(); end
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
