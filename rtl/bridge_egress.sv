@@ -6,6 +6,8 @@
 // leaving. The address layer keeps 8 flits in flops and writes them straight
 // from the ring input. The head also carries the direction in which the
 // mirror bridge will inject the flit, which selects the credit the link needs.
+// Wide selects run from registers that are copied until none drives more than
+// about 40 loads.
 module bridge_egress
   import majorca_pkg::*;
 #(
@@ -17,7 +19,7 @@ module bridge_egress
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic [STOP_W-1:0] self_stop,
+  input  logic [2**STOP_W-1:0] westbound_to,
 
   // ejected flit from the ring
   input  logic              arrive,
@@ -37,25 +39,35 @@ module bridge_egress
 );
 
   localparam int POINTER_W = $clog2(DEPTH);
+  localparam int SLICE = 40;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  // eastbound distance from this stop decides the mirror's direction
-  function automatic logic westbound_from(input logic [STOP_W-1:0] self, input logic [STOP_W-1:0] target);
-    logic [STOP_W:0] distance;
-    distance = (target >= self) ? {1'b0, target} - {1'b0, self} : {1'b0, target} + (STOP_W + 1)'(RING_STOPS) - {1'b0, self};
-    return (distance == '0) || (distance > (STOP_W + 1)'(RING_STOPS / 2));
-  endfunction
+  logic running;
+
+  // local reset
+  // Kept apart from the equal registers of the other bridge units, which
+  // synthesis would otherwise merge into one flop with one large tree.
+  (* keep *) always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
 
   if (DATA_LAYER) begin : g_macro
 
     logic                    eject_valid;
     logic [WIDTH-1:0]        eject_flit;
     logic [NODE_W-1:0]       eject_dest;
+    logic                    eject_westbound;
     logic                    eject_clock;
     logic [POINTER_W-1:0]    write_pointer;
     logic [POINTER_W-1:0]    read_pointer;
     logic [POINTER_W:0]      stored;
+    logic [POINTER_W:0]      stored_next;
+    logic                    waiting;
     logic                    read;
     logic [NODE_W:0]         side [DEPTH];
+    logic [DEPTH-1:0]        side_select;
+    logic                    side_clock;
+    logic [NODE_W:0]         side_head;
 
     // eject register
     clock_gate u_eject_gate (
@@ -70,31 +82,36 @@ module bridge_egress
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!running) begin
         eject_valid <= 1'b0;
       end else begin
         eject_valid <= arrive;
       end
       eject_dest <= arrive_dest;
+      eject_westbound <= westbound_to[arrive_dest[STOP_W-1:0]];
     end
 
     // destination and direction beside the macros
     // The direction is stored rather than derived at the head, which would
-    // put the arithmetic behind the 128-way select.
+    // put the arithmetic behind the 128-way select. It is worked out in the
+    // eject register, so the write into 128 entries starts at a flop.
     always_ff @(posedge clk) begin
       if (eject_valid) begin
-        side[write_pointer] <= {westbound_from(self_stop, eject_dest[STOP_W-1:0]), eject_dest};
+        side[write_pointer] <= {eject_westbound, eject_dest};
       end
     end
 
     // macro read ahead
-    assign read = (stored != '0) && (!head_valid || take);
+    // The read starts from a flag register rather than a decode of the count.
+    assign read = waiting && (!head_valid || take);
+    assign stored_next = stored + (POINTER_W + 1)'(eject_valid) - (POINTER_W + 1)'(read);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!running) begin
         write_pointer <= '0;
         read_pointer <= '0;
         stored <= '0;
+        waiting <= 1'b0;
         head_valid <= 1'b0;
       end else begin
         if (eject_valid) begin
@@ -103,16 +120,46 @@ module bridge_egress
         if (read) begin
           read_pointer <= read_pointer + 1'b1;
         end
-        stored <= stored + (POINTER_W + 1)'(eject_valid) - (POINTER_W + 1)'(read);
+        stored <= stored_next;
+        waiting <= stored_next != '0;
         head_valid <= read || (head_valid && !take);
+      end
+    end
+
+    // side read
+    // A one-hot copy of the read pointer selects the side entry, because a
+    // 128-way mux on the binary pointer was far too slow.
+    clock_gate u_side_gate (
+      .clk        (clk),
+      .enable     (read || !running),
+      .scan_en    (scan_en),
+      .gated_clk  (side_clock)
+    );
+
+    always_ff @(posedge side_clock) begin
+      if (!running) begin
+        side_select <= DEPTH'(1);
+      end else begin
+        side_select <= {side_select[DEPTH-2:0], side_select[DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      side_head = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        side_head = side_head | ({(NODE_W + 1){side_select[e]}} & side[e]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (read) begin
-        {head_westbound, head_dest} <= side[read_pointer];
+        {head_westbound, head_dest} <= side_head;
       end
     end
+
+    // the one-hot copy follows the pointer
+    assert property (@(posedge clk) disable iff (!running) side_select == DEPTH'(1) << read_pointer);
+    assert property (@(posedge clk) disable iff (!running) waiting == (stored != '0));
 
     assign level = COUNT_W'(stored) + COUNT_W'(eject_valid) + COUNT_W'(head_valid);
 
@@ -132,8 +179,10 @@ module bridge_egress
   end else begin : g_flops
 
     logic [DEPTH-1:0]        write_select;
-    logic [DEPTH-1:0]        read_select;
+    logic [SLICES:0][DEPTH-1:0] read_select;
     logic [POINTER_W:0]      count;
+    logic [POINTER_W:0]      count_next;
+    logic                    select_clock;
     logic                    full;
     logic [WIDTH-1:0]        entry_flit [DEPTH];
     logic [NODE_W:0]         entry_side [DEPTH];
@@ -162,7 +211,7 @@ module bridge_egress
 
       always_ff @(posedge entry_clock[e]) begin
         flit <= arrive_flit;
-        side <= {westbound_from(self_stop, arrive_dest[STOP_W-1:0]), arrive_dest};
+        side <= {westbound_to[arrive_dest[STOP_W-1:0]], arrive_dest};
       end
 
       assign entry_flit[e] = flit;
@@ -170,33 +219,67 @@ module bridge_egress
     end
 
     // one-hot pointers
+    // The read select has a copy for every 40 bits of the head and one for
+    // the side fields. Each copy rotates from its own state, so synthesis
+    // keeps them apart, and the link's take reaches them through one clock
+    // gate. The head's valid is a register of its own for the arbiter.
+    assign count_next = count + (POINTER_W + 1)'(arrive) - (POINTER_W + 1)'(take);
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!running) begin
         write_select <= DEPTH'(1);
-        read_select <= DEPTH'(1);
         count <= '0;
+        head_valid <= 1'b0;
       end else begin
         if (arrive) begin
           write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
         end
-        if (take) begin
-          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-        end
-        count <= count + (POINTER_W + 1)'(arrive) - (POINTER_W + 1)'(take);
+        count <= count_next;
+        head_valid <= count_next != '0;
       end
     end
 
-    assign head_valid = (count != '0);
+    clock_gate u_select_gate (
+      .clk        (clk),
+      .enable     (take || !running),
+      .scan_en    (scan_en),
+      .gated_clk  (select_clock)
+    );
+
+    for (genvar c = 0; c <= SLICES; c++) begin : g_copy
+      always_ff @(posedge select_clock) begin
+        if (!running) begin
+          read_select[c] <= DEPTH'(1);
+        end else begin
+          read_select[c] <= {read_select[c][DEPTH-2:0], read_select[c][DEPTH-1]};
+        end
+      end
+    end
+
     assign level = COUNT_W'(count);
 
     // head select
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int LOW = s * SLICE;
+      localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+      logic [BITS-1:0] part;
+
+      always_comb begin
+        part = '0;
+        for (int e = 0; e < DEPTH; e++) begin
+          part = part | ({BITS{read_select[s][e]}} & entry_flit[e][LOW +: BITS]);
+        end
+      end
+
+      assign head_flit[LOW +: BITS] = part;
+    end
+
     always_comb begin
-      head_flit = '0;
       {stored_westbound, head_dest} = '0;
       following_westbound = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        head_flit = head_flit | ({WIDTH{read_select[e]}} & entry_flit[e]);
-        {stored_westbound, head_dest} = {stored_westbound, head_dest} | ({(NODE_W + 1){read_select[e]}} & entry_side[e]);
+        {stored_westbound, head_dest} = {stored_westbound, head_dest} | ({(NODE_W + 1){read_select[SLICES][e]}} & entry_side[e]);
         following_westbound = following_westbound | (following_select[e] & entry_side[e][NODE_W]);
       end
     end
@@ -204,11 +287,11 @@ module bridge_egress
     // head direction
     // The link's credit choice starts from this bit, so it is kept in a
     // register, loaded with the next head's direction ahead of time.
-    assign following_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-    assign arrive_westbound = westbound_from(self_stop, arrive_dest[STOP_W-1:0]);
+    assign following_select = {read_select[SLICES][DEPTH-2:0], read_select[SLICES][DEPTH-1]};
+    assign arrive_westbound = westbound_to[arrive_dest[STOP_W-1:0]];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!running) begin
         westbound <= 1'b0;
       end else if (take) begin
         westbound <= (count > (POINTER_W + 1)'(1)) ? following_westbound : arrive_westbound;
@@ -220,10 +303,14 @@ module bridge_egress
     assign head_westbound = westbound;
 
     // the credit tracker keeps the queue from overflowing
-    assert property (@(posedge clk) disable iff (!rst_n) !(arrive && full));
+    assert property (@(posedge clk) disable iff (!running) !(arrive && full));
 
     // the registered direction belongs to the head
-    assert property (@(posedge clk) disable iff (!rst_n) !head_valid || westbound == stored_westbound);
+    assert property (@(posedge clk) disable iff (!running) !head_valid || westbound == stored_westbound);
+
+    // the select copies agree, and the valid register follows the count
+    assert property (@(posedge clk) disable iff (!running) read_select == {(SLICES + 1){read_select[0]}});
+    assert property (@(posedge clk) disable iff (!running) head_valid == (count != '0));
 
   end
 

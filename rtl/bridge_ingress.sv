@@ -3,10 +3,10 @@
 // Flits from the mirror wait here until they inject on the ring like a tile's
 // flit. The queue is a head register in front of a body of seven flop
 // entries, so the ring sees the head flit, its one-hot target and its
-// distance straight from flops, and the late inject decision only opens the
-// head's clock gate. The queue also grants the link credits, one pulse for
-// each of its 8 places that is neither full nor already granted, and only
-// while the link is open, forgetting its grants when the link closes.
+// distance straight from flops, and the late inject decision only opens
+// clock gates. The queue grants the link one credit for each of its 8 places
+// that is neither full nor already granted, only while the link is open, and
+// forgets its grants when the link closes.
 module bridge_ingress
   import majorca_pkg::*;
 #(
@@ -38,19 +38,27 @@ module bridge_ingress
 
   localparam int BODY = DEPTH - 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int SLICE = 40;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
+  logic                  running;
   logic [BODY-1:0]       write_select;
-  logic [BODY-1:0]       read_select;
   logic [COUNT_W-1:0]    body_count;
+  logic                  body_filled;
+  logic                  body_many;
   logic [COUNT_W-1:0]    count;
   logic [COUNT_W-1:0]    granted;
   logic [WIDTH-1:0]      body_flit [BODY];
   logic [NODE_W-1:0]     body_dest [BODY];
   logic [DISTANCE_W-1:0] body_distance [BODY];
   logic [BODY-1:0]       body_clock;
+  logic [SLICES:0][BODY-1:0] read_select;
+  logic [SLICES:0]       filled;
+  logic                  select_clock;
+  logic                  filled_toggle;
+  logic                  filled_clock;
+  logic                  write_clock;
   logic                  head_free;
-  logic                  body_filled;
-  logic                  from_body;
   logic                  push;
   logic [COUNT_W-1:0]    count_if_free;
   logic [COUNT_W-1:0]    count_if_kept;
@@ -76,32 +84,90 @@ module bridge_ingress
     return DISTANCE_W'((finish >= start) ? finish - start : finish + STOP_W'(RING_STOPS) - start);
   endfunction
 
+  // local reset
+  // Kept apart from the equal registers of the other bridge units, which
+  // synthesis would otherwise merge into one flop with one large tree.
+  (* keep *) always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
   // head refill
   // The head takes the oldest body entry, or the arriving flit when the body
   // is empty, whenever it is empty or injecting. The body count is prepared
   // for both cases so that the late take only selects.
-  assign body_filled = body_count != '0;
   assign head_free = !head_valid || take;
-  assign from_body = head_free && body_filled;
   assign load = head_free && (body_filled || arrive);
   assign push = arrive && (body_filled || !head_free);
   assign count_if_free = body_count + COUNT_W'(arrive && body_filled) - COUNT_W'(body_filled);
   assign count_if_kept = body_count + COUNT_W'(arrive);
 
-  // body read
-  // The body is read through a one-hot select, an AND-OR that maps far
-  // smaller than a mux on a binary pointer over seven entries.
+  // refill select
+  // Every 40 bits of the head, and the fields, have their own copy of the
+  // read select and of the body's filled flag, so no select net fans out to
+  // the whole flit. Each copy steps from its own state, which also keeps
+  // synthesis from merging the copies back into one register. The late take
+  // reaches the copies only through their two clock gates, because the
+  // copies sit beside their slices, far from the inject decision.
+  assign body_filled = filled[SLICES];
+  assign body_many = body_count > COUNT_W'(1);
+  assign filled_toggle = body_filled ? (head_free && !arrive && !body_many) : (arrive && !head_free);
+
+  clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     ((head_free && body_filled) || !running),
+    .scan_en    (scan_en),
+    .gated_clk  (select_clock)
+  );
+
+  clock_gate u_filled_gate (
+    .clk        (clk),
+    .enable     (filled_toggle || !running),
+    .scan_en    (scan_en),
+    .gated_clk  (filled_clock)
+  );
+
+  for (genvar c = 0; c <= SLICES; c++) begin : g_copy
+    always_ff @(posedge select_clock) begin
+      if (!running) begin
+        read_select[c] <= BODY'(1);
+      end else begin
+        read_select[c] <= {read_select[c][BODY-2:0], read_select[c][BODY-1]};
+      end
+    end
+
+    always_ff @(posedge filled_clock) begin
+      if (!running) begin
+        filled[c] <= 1'b0;
+      end else begin
+        filled[c] <= !filled[c];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE;
+    localparam int BITS = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+    logic [BITS-1:0] stored;
+
+    always_comb begin
+      stored = '0;
+      for (int e = 0; e < BODY; e++) begin
+        stored = stored | ({BITS{read_select[s][e]}} & body_flit[e][LOW +: BITS]);
+      end
+    end
+
+    assign next_flit[LOW +: BITS] = filled[s] ? stored : arrive_flit[LOW +: BITS];
+  end
+
   always_comb begin
-    next_flit = '0;
     next_dest = '0;
     next_distance = '0;
     for (int e = 0; e < BODY; e++) begin
-      next_flit = next_flit | ({WIDTH{read_select[e]}} & body_flit[e]);
-      next_dest = next_dest | ({NODE_W{read_select[e]}} & body_dest[e]);
-      next_distance = next_distance | ({DISTANCE_W{read_select[e]}} & body_distance[e]);
+      next_dest = next_dest | ({NODE_W{read_select[SLICES][e]}} & body_dest[e]);
+      next_distance = next_distance | ({DISTANCE_W{read_select[SLICES][e]}} & body_distance[e]);
     end
     if (!body_filled) begin
-      next_flit = arrive_flit;
       next_dest = arrive_dest;
       next_distance = hops_to(arrive_dest[STOP_W-1:0]);
     end
@@ -110,7 +176,7 @@ module bridge_ingress
   // head register, cleared through its gate in reset
   clock_gate u_head_gate (
     .clk        (clk),
-    .enable     (load || !rst_n),
+    .enable     (load || !running),
     .scan_en    (scan_en),
     .gated_clk  (head_clock)
   );
@@ -120,7 +186,7 @@ module bridge_ingress
   end
 
   always_ff @(posedge head_clock) begin
-    if (!rst_n) begin
+    if (!running) begin
       head_dest <= '0;
       head_target <= '0;
       head_distance <= '0;
@@ -160,20 +226,27 @@ module bridge_ingress
   end
 
   // pointers and counts
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (push || !running),
+    .scan_en    (scan_en),
+    .gated_clk  (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (!running) begin
       write_select <= BODY'(1);
-      read_select <= BODY'(1);
+    end else begin
+      write_select <= {write_select[BODY-2:0], write_select[BODY-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      head_valid <= 1'b0;
       body_count <= '0;
     end else begin
       head_valid <= load || !head_free;
-      if (push) begin
-        write_select <= {write_select[BODY-2:0], write_select[BODY-1]};
-      end
-      if (from_body) begin
-        read_select <= {read_select[BODY-2:0], read_select[BODY-1]};
-      end
       body_count <= head_free ? count_if_free : count_if_kept;
     end
   end
@@ -184,7 +257,7 @@ module bridge_ingress
   assign grant = link_open && (count + granted < COUNT_W'(DEPTH));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_open) begin
+    if (!running || !link_open) begin
       granted <= '0;
     end else begin
       granted <= granted + COUNT_W'(grant) - COUNT_W'(arrive && granted != '0);
@@ -192,10 +265,14 @@ module bridge_ingress
   end
 
   // the head fields always describe the head flit
-  assert property (@(posedge clk) disable iff (!rst_n) !head_valid || (head_target == one_hot(head_dest[STOP_W-1:0]) && head_distance == hops_to(head_dest[STOP_W-1:0])));
+  assert property (@(posedge clk) disable iff (!running) !head_valid || (head_target == one_hot(head_dest[STOP_W-1:0]) && head_distance == hops_to(head_dest[STOP_W-1:0])));
+
+  // the select copies agree
+  assert property (@(posedge clk) disable iff (!running) read_select == {(SLICES + 1){read_select[0]}});
+  assert property (@(posedge clk) disable iff (!running) filled == {(SLICES + 1){body_filled}} && body_filled == (body_count != '0));
 
   // the mirror sends only against our grants
-  assert property (@(posedge clk) disable iff (!rst_n) !(arrive && count == COUNT_W'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(arrive && granted == '0));
+  assert property (@(posedge clk) disable iff (!running) !(arrive && count == COUNT_W'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!running) !(arrive && granted == '0));
 
 endmodule

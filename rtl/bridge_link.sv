@@ -12,7 +12,7 @@ module bridge_link
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
-  input  logic [STOP_W-1:0]            self_stop,
+  input  logic [2**STOP_W-1:0]         westbound_to,
 
   // link port
   output logic                         bridge_data_out_valid,
@@ -58,6 +58,7 @@ module bridge_link
   output logic                         link_up_far
 );
 
+  logic                           running;
   logic [$clog2(LINK_SETTLE)-1:0] settle;
   logic                           data_in_valid;
   logic                           addr_in_valid;
@@ -77,15 +78,16 @@ module bridge_link
   logic                           data_out_clock;
   logic                           addr_out_clock;
 
-  function automatic logic westbound_from(input logic [STOP_W-1:0] self, input logic [STOP_W-1:0] target);
-    logic [STOP_W:0] distance;
-    distance = (target >= self) ? {1'b0, target} - {1'b0, self} : {1'b0, target} + (STOP_W + 1)'(RING_STOPS) - {1'b0, self};
-    return (distance == '0) || (distance > (STOP_W + 1)'(RING_STOPS / 2));
-  endfunction
+  // local reset
+  // Kept apart from the equal registers of the other bridge units, which
+  // synthesis would otherwise merge into one flop with one large tree.
+  (* keep *) always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
 
   // settle time
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       settle <= '0;
       link_up_local <= 1'b0;
     end else begin
@@ -126,7 +128,7 @@ module bridge_link
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       data_in_valid <= 1'b0;
       addr_in_valid <= 1'b0;
       credit_in <= '0;
@@ -142,13 +144,16 @@ module bridge_link
   // flits and credits count only while both sides are up
   assign link_open = link_up_local && link_up_far;
 
-  assign ingress_arrive[0] = link_open && data_in_valid && !westbound_from(self_stop, ingress_data_dest[STOP_W-1:0]);
-  assign ingress_arrive[1] = link_open && data_in_valid && westbound_from(self_stop, ingress_data_dest[STOP_W-1:0]);
-  assign ingress_arrive[2] = link_open && addr_in_valid && !westbound_from(self_stop, ingress_addr_dest[STOP_W-1:0]);
-  assign ingress_arrive[3] = link_open && addr_in_valid && westbound_from(self_stop, ingress_addr_dest[STOP_W-1:0]);
+  // The direction comes from a static table, so an arriving flit picks its
+  // queue with a lookup rather than the distance arithmetic, because the
+  // arrive strobes fan out over the whole queue.
+  assign ingress_arrive[0] = link_open && data_in_valid && !westbound_to[ingress_data_dest[STOP_W-1:0]];
+  assign ingress_arrive[1] = link_open && data_in_valid && westbound_to[ingress_data_dest[STOP_W-1:0]];
+  assign ingress_arrive[2] = link_open && addr_in_valid && !westbound_to[ingress_addr_dest[STOP_W-1:0]];
+  assign ingress_arrive[3] = link_open && addr_in_valid && westbound_to[ingress_addr_dest[STOP_W-1:0]];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       bridge_credit_out <= '0;
     end else begin
       bridge_credit_out <= ingress_grant;
@@ -172,7 +177,7 @@ module bridge_link
   assign addr_take[1] = addr_send && addr_pick;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       data_priority <= 1'b0;
       addr_priority <= 1'b0;
     end else begin
@@ -193,7 +198,7 @@ module bridge_link
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      if (!rst_n || !link_open) begin
+      if (!running || !link_open) begin
         credits[q] <= '0;
       end else begin
         credits[q] <= credits[q] + 4'(credit_in[q]) - 4'(credit_used[q]);
@@ -205,14 +210,14 @@ module bridge_link
   // The gates also open in reset so that the destinations start at zero.
   clock_gate u_data_out_gate (
     .clk        (clk),
-    .enable     (data_send || !rst_n),
+    .enable     (data_send || !running),
     .scan_en    (scan_en),
     .gated_clk  (data_out_clock)
   );
 
   clock_gate u_addr_out_gate (
     .clk        (clk),
-    .enable     (addr_send || !rst_n),
+    .enable     (addr_send || !running),
     .scan_en    (scan_en),
     .gated_clk  (addr_out_clock)
   );
@@ -226,7 +231,7 @@ module bridge_link
   end
 
   always_ff @(posedge data_out_clock) begin
-    if (!rst_n) begin
+    if (!running) begin
       bridge_data_out_dest <= '0;
     end else begin
       bridge_data_out_dest <= data_head_dest[data_pick];
@@ -234,7 +239,7 @@ module bridge_link
   end
 
   always_ff @(posedge addr_out_clock) begin
-    if (!rst_n) begin
+    if (!running) begin
       bridge_addr_out_dest <= '0;
     end else begin
       bridge_addr_out_dest <= addr_head_dest[addr_pick];
@@ -242,7 +247,7 @@ module bridge_link
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!running) begin
       bridge_data_out_valid <= 1'b0;
       bridge_addr_out_valid <= 1'b0;
     end else begin
@@ -253,7 +258,7 @@ module bridge_link
 
   // the mirror grants at most one credit per entry
   for (genvar q = 0; q < 4; q++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (!rst_n) credits[q] <= 4'(INGRESS_DEPTH));
+    assert property (@(posedge clk) disable iff (!running) credits[q] <= 4'(INGRESS_DEPTH));
   end
 
 endmodule

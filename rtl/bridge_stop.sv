@@ -113,11 +113,15 @@ module bridge_stop
   localparam int DATA_COUNT_W = $clog2(BRIDGE_DATA_DEPTH + 1);
   localparam int ADDR_COUNT_W = $clog2(BRIDGE_ADDR_DEPTH + 1);
 
+  // lane resets, index as the lanes below
+  logic [3:0]                  lane_running;
+
   // static lane settings, index 0 eastbound and 1 westbound
   logic                        ring;
   logic [STOP_W-1:0]           self_stop;
   logic [RING_STOPS-1:0]       self_bit;
   logic [1:0][STOP_W-1:0]      next_stop;
+  logic [2**STOP_W-1:0]        westbound_to;
   logic [1:0][RING_STOPS-1:0]  next_bit;
   logic [1:0][RING_STOPS-1:0]  bridge_next;
   logic [1:0][RING_STOPS-1:0]  token_keep;
@@ -235,6 +239,14 @@ module bridge_stop
     return (finish >= start) ? finish - start : finish + STOP_W'(RING_STOPS) - start;
   endfunction
 
+  // the mirror injects westbound when the target is this stop or more than
+  // half the ring to the east
+  function automatic logic westbound_from(input logic [STOP_W-1:0] self, input logic [STOP_W-1:0] target);
+    logic [STOP_W:0] distance;
+    distance = (target >= self) ? {1'b0, target} - {1'b0, self} : {1'b0, target} + (STOP_W + 1)'(RING_STOPS) - {1'b0, self};
+    return (distance == '0) || (distance > (STOP_W + 1)'(RING_STOPS / 2));
+  endfunction
+
   function automatic logic [STOP_W-1:0] neighbour(input logic [STOP_W-1:0] stop, input logic westbound);
     if (westbound) begin
       return (stop == '0) ? STOP_W'(RING_STOPS - 1) : stop - 1'b1;
@@ -257,6 +269,17 @@ module bridge_stop
     return (distance != '0) && (distance < reach);
   endfunction
 
+  // local resets
+  // Each lane, queue and the link register the reset once more, so every
+  // reset tree starts at its own flop with a whole cycle. The keep attribute
+  // stops synthesis from merging these equal registers, and it holds only on
+  // a block of its own.
+  for (genvar l = 0; l < 4; l++) begin : g_lane_reset
+    (* keep *) always_ff @(posedge clk) begin
+      lane_running[l] <= rst_n;
+    end
+  end
+
   // static lane settings
   // They follow stop_id and are registered again here, so the hop path sees
   // only registered constants.
@@ -265,6 +288,9 @@ module bridge_stop
     self_stop <= stop_id[STOP_W-1:0];
     for (int t = 0; t < RING_STOPS; t++) begin
       self_bit[t] <= (stop_id[STOP_W-1:0] == STOP_W'(t));
+    end
+    for (int t = 0; t < 2**STOP_W; t++) begin
+      westbound_to[t] <= westbound_from(stop_id[STOP_W-1:0], STOP_W'(t));
     end
   end
 
@@ -285,7 +311,7 @@ module bridge_stop
     .WIDTH (DATA_W)
   ) u_eb_data_datapath (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lane_running[0]),
     .scan_en     (scan_en),
     .ring        (ring),
     .self_stop   (self_stop),
@@ -335,7 +361,7 @@ module bridge_stop
     .PACED (1'b0)
   ) u_eb_data_tracker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_running[0]),
     .issue           (eb_data_issue),
     .arrive          (eb_data_arrive),
     .arrive_distance (eb_data_arrive_distance),
@@ -345,7 +371,7 @@ module bridge_stop
 
   starvation_monitor u_eb_data_monitor (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (lane_running[0]),
     .threshold     (data_threshold),
     .head_valid    (eb_data_head_valid),
     .head_target   (eb_data_head_target),
@@ -364,7 +390,7 @@ module bridge_stop
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .self_stop      (self_stop),
+    .westbound_to   (westbound_to),
     .arrive         (eb_data_eject),
     .arrive_hint    (west_eb_data_valid),
     .arrive_flit    (west_eb_data_flit),
@@ -403,7 +429,7 @@ module bridge_stop
     .WIDTH (ADDR_W)
   ) u_eb_addr_datapath (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lane_running[1]),
     .scan_en     (scan_en),
     .ring        (ring),
     .self_stop   (self_stop),
@@ -453,7 +479,7 @@ module bridge_stop
     .PACED (1'b1)
   ) u_eb_addr_tracker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_running[1]),
     .issue           (eb_addr_issue),
     .arrive          (eb_addr_arrive),
     .arrive_distance (eb_addr_arrive_distance),
@@ -463,7 +489,7 @@ module bridge_stop
 
   starvation_monitor u_eb_addr_monitor (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (lane_running[1]),
     .threshold     (addr_threshold),
     .head_valid    (eb_addr_head_valid),
     .head_target   (eb_addr_head_target),
@@ -482,7 +508,7 @@ module bridge_stop
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .self_stop      (self_stop),
+    .westbound_to   (westbound_to),
     .arrive         (eb_addr_eject),
     .arrive_hint    (west_eb_addr_valid),
     .arrive_flit    (west_eb_addr_flit),
@@ -521,7 +547,7 @@ module bridge_stop
     .WIDTH (DATA_W)
   ) u_wb_data_datapath (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lane_running[2]),
     .scan_en     (scan_en),
     .ring        (ring),
     .self_stop   (self_stop),
@@ -571,7 +597,7 @@ module bridge_stop
     .PACED (1'b0)
   ) u_wb_data_tracker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_running[2]),
     .issue           (wb_data_issue),
     .arrive          (wb_data_arrive),
     .arrive_distance (wb_data_arrive_distance),
@@ -581,7 +607,7 @@ module bridge_stop
 
   starvation_monitor u_wb_data_monitor (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (lane_running[2]),
     .threshold     (data_threshold),
     .head_valid    (wb_data_head_valid),
     .head_target   (wb_data_head_target),
@@ -600,7 +626,7 @@ module bridge_stop
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .self_stop      (self_stop),
+    .westbound_to   (westbound_to),
     .arrive         (wb_data_eject),
     .arrive_hint    (east_wb_data_valid),
     .arrive_flit    (east_wb_data_flit),
@@ -639,7 +665,7 @@ module bridge_stop
     .WIDTH (ADDR_W)
   ) u_wb_addr_datapath (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lane_running[3]),
     .scan_en     (scan_en),
     .ring        (ring),
     .self_stop   (self_stop),
@@ -689,7 +715,7 @@ module bridge_stop
     .PACED (1'b1)
   ) u_wb_addr_tracker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_running[3]),
     .issue           (wb_addr_issue),
     .arrive          (wb_addr_arrive),
     .arrive_distance (wb_addr_arrive_distance),
@@ -699,7 +725,7 @@ module bridge_stop
 
   starvation_monitor u_wb_addr_monitor (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (lane_running[3]),
     .threshold     (addr_threshold),
     .head_valid    (wb_addr_head_valid),
     .head_target   (wb_addr_head_target),
@@ -718,7 +744,7 @@ module bridge_stop
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .self_stop      (self_stop),
+    .westbound_to   (westbound_to),
     .arrive         (wb_addr_eject),
     .arrive_hint    (east_wb_addr_valid),
     .arrive_flit    (east_wb_addr_flit),
@@ -757,7 +783,7 @@ module bridge_stop
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
-    .self_stop             (self_stop),
+    .westbound_to          (westbound_to),
     .bridge_data_out_valid (bridge_data_out_valid),
     .bridge_data_out_flit  (bridge_data_out_flit),
     .bridge_data_out_dest  (bridge_data_out_dest),
@@ -796,9 +822,9 @@ module bridge_stop
   );
 
   // every flit held in an egress queue is counted by its tracker
-  assert property (@(posedge clk) disable iff (!rst_n) eb_data_occupancy + DATA_COUNT_W'(eb_data_arrive) == eb_data_level);
-  assert property (@(posedge clk) disable iff (!rst_n) eb_addr_occupancy + ADDR_COUNT_W'(eb_addr_arrive) == eb_addr_level);
-  assert property (@(posedge clk) disable iff (!rst_n) wb_data_occupancy + DATA_COUNT_W'(wb_data_arrive) == wb_data_level);
-  assert property (@(posedge clk) disable iff (!rst_n) wb_addr_occupancy + ADDR_COUNT_W'(wb_addr_arrive) == wb_addr_level);
+  assert property (@(posedge clk) disable iff (!lane_running[0]) eb_data_occupancy + DATA_COUNT_W'(eb_data_arrive) == eb_data_level);
+  assert property (@(posedge clk) disable iff (!lane_running[1]) eb_addr_occupancy + ADDR_COUNT_W'(eb_addr_arrive) == eb_addr_level);
+  assert property (@(posedge clk) disable iff (!lane_running[2]) wb_data_occupancy + DATA_COUNT_W'(wb_data_arrive) == wb_data_level);
+  assert property (@(posedge clk) disable iff (!lane_running[3]) wb_addr_occupancy + ADDR_COUNT_W'(wb_addr_arrive) == wb_addr_level);
 
 endmodule

@@ -4,7 +4,7 @@
 // u_stop3, with every lane, token, starvation and reservation vector wired
 // straight between neighbours. The top registers the straps into each stop's
 // node number, synchronizes rst_n and sends one registered copy of it to each
-// partition and one to the bridge and register block.
+// partition, one to the bridge and one to the register block.
 module quadrant
   import majorca_pkg::*;
 (
@@ -234,6 +234,7 @@ module quadrant
   logic                              reset_n_sync;
   logic [3:0]                        stop_reset_n;
   logic                              bridge_reset_n;
+  logic                              register_reset_n;
   logic [NODE_W-1:0]                 quadrant_id;
   logic [POSITIONS-1:0][NODE_W-1:0]  position_id;
   logic [3:0]                        stop_reg_req;
@@ -255,9 +256,21 @@ module quadrant
     .rst_n_sync (reset_n_sync)
   );
 
-  always_ff @(posedge clk) begin
-    stop_reset_n <= {4{reset_n_sync}};
+  // These registers are equal, and the keep attribute stops synthesis from
+  // merging them into one flop that drives every partition. It holds only on
+  // a block of its own.
+  for (genvar p = 0; p < 4; p++) begin : g_stop_reset
+    (* keep *) always_ff @(posedge clk) begin
+      stop_reset_n[p] <= reset_n_sync;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     bridge_reset_n <= reset_n_sync;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    register_reset_n <= reset_n_sync;
   end
 
   // node numbers from the straps
@@ -823,7 +836,7 @@ module quadrant
   // registers
   register_block u_registers (
     .clk                   (clk),
-    .rst_n                 (bridge_reset_n),
+    .rst_n                 (register_reset_n),
     .reg_req               (reg_req),
     .reg_write             (reg_write),
     .reg_addr              (reg_addr),

@@ -234,6 +234,11 @@ module ring_stop
 
   logic                   ack_q;
   logic [REG_DATA_W-1:0]  rdata_q;
+  logic                   req_q;
+  logic                   write_q;
+  logic [REG_OFFSET_W-1:0] addr_q;
+  logic [THRESHOLD_W-1:0] wdata_q;
+  logic                   busy;
   logic                   access;
   logic [REG_DATA_W-1:0]  read_value;
   logic [THRESHOLD_W-1:0] data_threshold;
@@ -243,11 +248,35 @@ module ring_stop
   logic [REQUESTERS-1:0]  error_set;
   logic [REQUESTERS-1:0]  error_clear;
 
-  assign access = reg_req & ~ack_q;
+  // request register
+  // The request is registered once before any decode, because reg_addr
+  // arrives late from the register bus. The ack therefore comes two cycles
+  // after the request. The requester still holds reg_req for a cycle after
+  // the ack, so the slice stays busy until req_q has dropped.
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+    end
+    write_q <= reg_write;
+    addr_q <= reg_addr;
+    wdata_q <= reg_wdata[THRESHOLD_W-1:0];
+  end
+
+  assign access = req_q & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (!running) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= access | (busy & req_q);
+    end
+  end
 
   always_comb begin
     read_value = '0;
-    case (reg_addr)
+    case (addr_q)
       REG_OFFSET_W'(0): read_value = REG_DATA_W'(id_q);
       REG_OFFSET_W'(1): read_value = REG_DATA_W'(error_q);
       REG_OFFSET_W'(2): read_value = REG_DATA_W'(data_threshold);
@@ -257,7 +286,7 @@ module ring_stop
   end
 
   // a write below the floor stores the floor
-  assign threshold_write = (reg_wdata[THRESHOLD_W-1:0] < THRESHOLD_W'(THRESHOLD_FLOOR)) ? THRESHOLD_W'(THRESHOLD_FLOOR) : reg_wdata[THRESHOLD_W-1:0];
+  assign threshold_write = (wdata_q < THRESHOLD_W'(THRESHOLD_FLOOR)) ? THRESHOLD_W'(THRESHOLD_FLOOR) : wdata_q;
 
   always_ff @(posedge clk) begin
     if (!running) begin
@@ -268,12 +297,12 @@ module ring_stop
     end else begin
       ack_q <= access;
       if (access) begin
-        rdata_q <= reg_write ? '0 : read_value;
+        rdata_q <= write_q ? '0 : read_value;
       end
-      if (access && reg_write && reg_addr == REG_OFFSET_W'(2)) begin
+      if (access && write_q && addr_q == REG_OFFSET_W'(2)) begin
         data_threshold <= threshold_write;
       end
-      if (access && reg_write && reg_addr == REG_OFFSET_W'(3)) begin
+      if (access && write_q && addr_q == REG_OFFSET_W'(3)) begin
         addr_threshold <= threshold_write;
       end
     end
@@ -281,7 +310,7 @@ module ring_stop
 
   // A new error in the cycle of a clearing write stays set, so no event is
   // lost between a read and its clear.
-  assign error_clear = {REQUESTERS{access && reg_write && reg_addr == REG_OFFSET_W'(1)}} & reg_wdata[REQUESTERS-1:0];
+  assign error_clear = {REQUESTERS{access && write_q && addr_q == REG_OFFSET_W'(1)}} & wdata_q[REQUESTERS-1:0];
 
   always_ff @(posedge clk) begin
     if (!running) begin
