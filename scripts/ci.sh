@@ -36,12 +36,13 @@ step model_tests python3 -m pytest -q tests
 
 # Partition through global placement, then its constraints and floorplan
 step ring_stop_place make ring_stop-place RING_STOP_CORES=8
+step ring_stop_abstract make ring_stop-abstract RING_STOP_CORES=8
 step ring_stop_early signoff run signoff/ring_stop.toml --early build/ring_stop/results/asap7/ring_stop/base/3_place.odb -j "$cores" --out "$out/ring_stop.early"
 step ring_stop_floorplan make ring_stop-check
 
 # Top level from its synthesized netlist
 step quadrant_synth make quadrant-synth QUADRANT_THREADS=8
-step quadrant_early signoff run signoff/quadrant.toml --early build/quadrant/results/asap7/quadrant/base/1_synth.v -j "$cores" --out "$out/quadrant.early"
+step quadrant_early signoff run signoff/quadrant.toml --early build/quadrant/results/asap7/quadrant/base/1_2_yosys.v -j "$cores" --out "$out/quadrant.early"
 
 echo
 if [ "$failed" -gt 0 ]; then
