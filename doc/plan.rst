@@ -155,8 +155,11 @@ Starvation and reservations
 
 Each lane of each stop has a wait counter, one bit wider than its threshold,
 that counts the cycles since the selected head became valid or last injected,
-and a flag that is set when the head sees its target's token, even in a cycle
-where it yields. Both clear on injection, and the counter saturates. The data
+and a flag that tells whether the head has seen its target's token within the
+last 25 cycles (``HISTORY``), counting cycles where it yields. The flag is kept
+as a counter that is loaded with 25 when the head sees the token and counts
+down otherwise. Both clear on injection, and the wait counter saturates. The
+data
 arbiter keeps its selection until that head injects, so the counted head never
 changes under the counter.
 
@@ -170,6 +173,13 @@ changes under the counter.
   against the flits, is registered at every stop, and is dropped 12 hops
   upstream. Upstream stops that see any bit set, and are not slot-starving
   themselves, do not inject on that lane.
+* A head whose target has stopped issuing tokens (a full buffer, or a bridge
+  whose link is stalled) sees no token for 25 cycles, so its flag drops and it
+  only reserves. Slot starvation, which holds back the whole lane upstream,
+  therefore stands only while tokens come and slots do not. With a flag that
+  stayed set for the whole wait, one head waiting for a stalled bridge held
+  back every stop 12 hops upstream, and the testbench's ``cross_stall`` run
+  found it.
 * A head that has seen one token and then lost every later one to a nearer
   sender would, if it only slot-starved, hold back the stops upstream of it
   and never the sender that takes its tokens. It therefore always reserves

@@ -1,7 +1,8 @@
 // Starvation state of one lane's selected queue head. A wait counter, one bit
-// wider than the threshold, runs while the head waits, and a flag records
-// that the head has seen its target's token. Past the threshold the stop
-// reserves the head's target, and is also slot-starving if the flag is set.
+// wider than the threshold, runs while the head waits, and a second counter
+// records whether the head has seen its target's token in the last 25
+// cycles. Past the threshold the stop reserves the head's target, and is
+// also slot-starving if the token was seen that recently.
 // A head k hops from its target yields at most 12-k tokens to reservations,
 // counted until it injects. Inject arrives late from the ring inputs, so the
 // counters see it one cycle later through a register and read as zero in the
@@ -9,7 +10,8 @@
 module starvation_monitor
   import majorca_pkg::*;
 #(
-  localparam int DISTANCE_W = $clog2(TOKEN_REACH + 1)
+  localparam int DISTANCE_W = $clog2(TOKEN_REACH + 1),
+  localparam int SEEN_W = $clog2(HISTORY + 1)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -32,7 +34,7 @@ module starvation_monitor
 );
 
   logic [THRESHOLD_W:0]  wait_q;
-  logic                  seen_q;
+  logic [SEEN_W-1:0]     seen_q;
   logic [DISTANCE_W-1:0] passed_q;
   logic                  injected_q;
   logic [THRESHOLD_W:0]  wait_count;
@@ -43,12 +45,12 @@ module starvation_monitor
 
   // state as of this cycle
   assign wait_count = injected_q ? '0 : wait_q;
-  assign seen = ~injected_q & seen_q;
+  assign seen = ~injected_q & (seen_q != '0);
   assign passed = injected_q ? '0 : passed_q;
 
   assign over = wait_count > {1'b0, threshold};
   assign starving = over & seen;
-  
+
   // A head that saw one token and lost every later one must still reserve,
   // or the nearer sender taking its tokens is never held back.
   assign reserve = {RING_STOPS{head_valid & over}} & head_target;
@@ -68,11 +70,17 @@ module starvation_monitor
   always_ff @(posedge clk) begin
     if (!rst_n || !head_valid) begin
       wait_q <= '0;
-      seen_q <= 1'b0;
+      seen_q <= '0;
       passed_q <= '0;
     end else begin
       wait_q <= (wait_count == '1) ? wait_count : wait_count + 1'b1;
-      seen_q <= seen | token_hit;
+      if (token_hit) begin
+        seen_q <= SEEN_W'(HISTORY);
+      end else if (seen) begin
+        seen_q <= seen_q - 1'b1;
+      end else begin
+        seen_q <= '0;
+      end
       passed_q <= passed + DISTANCE_W'(token_hit && reserve_hit && budget_left);
     end
   end

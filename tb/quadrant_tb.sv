@@ -603,7 +603,7 @@ module quadrant_tb;
   int            last_lapse [4][24];
   int            last_issue [4][24];
   int            wcnt [4][24];
-  bit            wflag [4][24];
+  int            wflag [4][24];
   int            wpass [4][24];
   int            srcq  [4][32][$];
   int            sinkq [4][32][$];
@@ -872,7 +872,7 @@ module quadrant_tb;
             k = hops(s, t, dir);
           end
           // the starvation and reservation vectors act from a register
-          starving = has_head && wcnt[l][s] > out_thr[layer][s] && wflag[l][s];
+          starving = has_head && wcnt[l][s] > out_thr[layer][s] && wflag[l][s] > 0;
           reserving = has_head && wcnt[l][s] > out_thr[layer][s];
           slot_free = !iv || iej;
           tok_ok = has_head && itok[t];
@@ -887,7 +887,9 @@ module quadrant_tb;
             wcnt[l][s] = 0; wflag[l][s] = 0; wpass[l][s] = 0;
           end else begin
             if (wcnt[l][s] < 511) wcnt[l][s]++;
-            if (tok_ok) wflag[l][s] = 1;
+            // the token must have been seen within the last history
+            if (tok_ok) wflag[l][s] = HISTORY;
+            else if (wflag[l][s] > 0) wflag[l][s]--;
           end
 
           // outgoing vectors
