@@ -63,7 +63,11 @@ Ordinary operation
        so freedom from deadlock rests on every endpoint accepting each
        ejected flit. The bridge adds delay but no new dependency. The rule is
        stated in Majorca-RS specification, Ejection.
-     - ``cross_stall`` (the rest of the ring keeps moving)
+     - ``cross_stall`` (the rest of the ring keeps moving). Its first run
+       failed: heads waiting for the stalled bridge kept their slot-starvation
+       bits up and held back the whole lane. The seen-token flag now lapses
+       after 25 cycles without a token (Majorca-RS specification, Starvation
+       and reservations).
    * - O5
      - Stop numbers came from a register with the same reset value in all
        eight copies. Until software wrote it, quadrant 1 acted as stops 0 to 4,
