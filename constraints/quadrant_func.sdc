@@ -28,6 +28,13 @@ if {![info exists ::env(QUADRANT_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# scan chains
+# With scan_en low the chains carry nothing, and their hops through the
+# lockup latches into and out of the partitions are half-cycle paths at this
+# period. They are timed in the shift mode, and keep their hold checks here.
+set_false_path -setup -to [get_pins {u_stop*/scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

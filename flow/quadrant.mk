@@ -1,9 +1,12 @@
-# Majorca-RS quadrant top level, through global placement
+# Majorca-RS quadrant top level, through detailed placement
 
 QUADRANT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 QUADRANT_BUILD ?= $(QUADRANT_HOME)/build/quadrant
-QUADRANT_THREADS ?= 4
+QUADRANT_THREADS ?= 8
+
+# partition abstract, by default the partition's own views
+QUADRANT_VIEWS ?= $(QUADRANT_HOME)/build/ring_stop/views
 
 # The platform appends scan flops and clock gates to its own list, so ours
 # goes on the command line. DFFHQx4 is barred because it has no scan twin.
@@ -11,7 +14,8 @@ QUADRANT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
 QUADRANT_ORFS = $(MAKE) --no-print-directory -C $(QUADRANT_BUILD) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(QUADRANT_HOME)/flow/quadrant/config.mk WORK_HOME=$(QUADRANT_BUILD) \
-	NUM_CORES=$(QUADRANT_THREADS) DONT_USE_CELLS='$(QUADRANT_DONT_USE)'
+	NUM_CORES=$(QUADRANT_THREADS) DONT_USE_CELLS='$(QUADRANT_DONT_USE)' \
+	RING_STOP_VIEWS=$(abspath $(QUADRANT_VIEWS))
 
 QUADRANT_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/base
 QUADRANT_REPORTS = $(QUADRANT_BUILD)/reports/asap7/quadrant/base
@@ -29,7 +33,7 @@ quadrant-size: quadrant-synth
 	cat $(QUADRANT_BUILD)/quadrant_size.mk
 
 quadrant-place: quadrant-size
-	$(QUADRANT_ORFS) 3_3_place_gp
-	QUADRANT_IMAGE_ODB=$(QUADRANT_RESULTS)/3_3_place_gp.odb QUADRANT_IMAGE=$(QUADRANT_REPORTS)/3_quadrant_place.png \
+	$(QUADRANT_ORFS) place
+	QUADRANT_IMAGE_ODB=$(QUADRANT_RESULTS)/3_place.odb QUADRANT_IMAGE=$(QUADRANT_BUILD)/quadrant_place.png \
 		openroad -python -exit -no_splash $(QUADRANT_HOME)/flow/quadrant/place_image.py
-	cat $(QUADRANT_REPORTS)/3_quadrant_place.rpt
+	cat $(QUADRANT_REPORTS)/3_3_quadrant_gp.rpt $(QUADRANT_REPORTS)/3_5_quadrant_dp.rpt

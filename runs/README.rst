@@ -15,14 +15,19 @@ synthesis, before scan insertion and buffering. Area is the die area.
    rs-2  ring_stop   detailed placement 5da4620   31,248  -101.9    -7.29    not run   not run  135.4 x 111.8   56%
    rs-3  ring_stop   detailed placement 08a481c   27,275  -34.0     -0.50    not run   not run  128.3 x 105.8   56%
    rs-4  ring_stop   detailed placement a7dee51   26,959  -13.5     -0.48    not run   not run  128.1 x 105.8   56.5%
+   qt-1  quadrant    global placement   960103c   38,426  -188.1    -47.78   not run   not run  747.4 x 132.5   51.4%
+   qt-2  quadrant    detailed placement b1f309a   37,198  -170.7    -1.18    not run   not run  730.1 x 126.6   51.6%
+   qt-3  quadrant    detailed placement 00ce181   37,084  +24.6     0.00     not run   not run  730.1 x 126.6   51.7%
    ===== =========== ================== ========= ======= ========= ======== ========= ======== =============== ========
 
 Runs rs-1 and rs-2 were made on RTL that was still being written, before
 commit 5da4620, which is the nearest commit to it. Their figures cannot be
-reproduced exactly from the repository. No run has reached global or detailed routing, so
+reproduced exactly from the repository. The same holds for qt-2, which took
+the bridge RTL from the working copy while the change that became 00ce181 was
+being made. For the quadrant, Util is that of the bridge region. No run has reached global or detailed routing, so
 overflow, DRC count and hold are not measured yet.
 
-Records: `Ring-stop placement`_ below.
+Records: `Ring-stop placement`_ and `Quadrant placement`_ below.
 
 Ring-stop placement
 -------------------
@@ -86,3 +91,152 @@ The floorplan check (``make ring_stop-check``) passes on rs-4: utilization
 
 .. image:: img/ring_stop_place_r4.png
    :width: 560
+
+Quadrant placement
+------------------
+
+Run qt-1 placed the quadrant with an older abstract of the partition (135 x
+112 um) on 4 threads. Runs qt-2 and qt-3 use an abstract of the placed
+partition of rs-4 (128.1 x 105.8 um), written by
+``flow/ring_stop/abstract.tcl`` with the commands of ``make
+ring_stop-abstract`` into ``build/quadrant/ring_stop_views``. They were run
+on 8 threads, pinned to eight cores:
+
+.. code-block:: text
+
+   taskset -c 7-14 make quadrant-place QUADRANT_VIEWS=/work/main/build/quadrant/ring_stop_views
+
+Run qt-1 reached global placement only. Detailed placement stopped on the
+first cell that it could not legalize:
+
+.. code-block:: text
+
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   [ERROR DPL-0017] cannot place instance u_bridge.u_eb_addr_ingress.g_entry\[1\].flit\[3\]$_DFF_P_.
+
+The bridge logic was fenced into the bridge region by a region and a group.
+The global placer builds one placer for each group, and that placer takes as
+obstacles only the fixed instances of its own group. The ten bridge macros
+belong to no group, so the bridge region's placer counted their area as free
+and put 7,525 cells on top of them, more than the legalizer could move within
+its displacement limit. A fence made of several boxes had the same result.
+
+From qt-2 on there is no fence. ``flow/quadrant/bridge_region.tcl`` puts a
+hard placement blockage over each partition and its row halo, and a soft
+blockage over each channel. The global placer reads a soft blockage with a
+maximum density as a partial one, so it fills 60% of a channel's sites with
+dummy cells and leaves the rest to port buffers and repeaters. Detailed
+placement and the resizer ignore soft blockages. The rows around every macro
+are already cut by the tap step's 1.08 um halo, which the global placer
+honours once no group hides the macros. After global placement of qt-3, 187
+cells touch a macro's edge (7,525 in qt-1), and 523 cells other than
+buffers, inverters and latches lie in the channels after detailed placement,
+against 36,919 in the bridge region. Detailed placement and
+``check_placement`` pass in qt-2 and qt-3:
+
+.. code-block:: text
+
+   [INFO DPL-0311] Found 0 overlaps between adjacent cells.
+   [INFO DPL-0312] Found 0 edge spacing violations and 0 padding violations.
+   [INFO FLW-0012] Placement violations .
+
+The top's scan flops are stitched after global placement
+(``flow/quadrant/scan_stitch.tcl``, as the ``PRE_RESIZE_TCL`` hook). The flops
+of each half of the bridge region are ordered along a serpentine and cut into
+8 segments, and each segment ends in a lockup latch on its last flop's clock.
+Every chain then runs through the chains of the same number in two
+neighbouring partitions, which end in their own lockup latches:
+
+.. table:: Quadrant scan chains (qt-3)
+
+   ========= =========== ====================== ====================== ===============
+   Chains    Top flops   First partition        Second partition       Out
+   ========= =========== ====================== ====================== ===============
+   0 to 7    west half   ``u_stop1`` chain k    ``u_stop0`` chain k    ``scan_out[k]``
+   8 to 15   east half   ``u_stop2`` chain k-8  ``u_stop3`` chain k-8  ``scan_out[k]``
+   ========= =========== ====================== ====================== ===============
+
+A top segment has 869 or 870 flops and a partition chain 1,060 or 1,061
+(rs-4), so a quadrant chain holds about 2,990 flops. Chains 0, 7, 8 and 15
+were traced through the placed database of qt-3 from ``scan_in`` to
+``scan_out``. No chain has been shifted in simulation.
+
+In qt-2 the chains brought the worst path. A lockup latch opens on the
+falling edge, so its hop into a partition is a half-cycle path in the
+functional mode, and the wire from the segment's end to the partition's pin
+was not buffered, since the partition's Liberty view gives that pin no
+transition limit:
+
+.. code-block:: text
+
+   Startpoint: scan_lockup_15 (negative level-sensitive latch clocked by ring_clk)
+   Endpoint: u_stop2 (rising edge-triggered flip-flop clocked by ring_clk)
+     416.5  clock ring_clk (fall edge)
+     518.1  scan_lockup_15/Q (DLLx3_ASAP7_75t_L)
+     876.5  u_stop2/scan_in[7] (ring_stop), slew 1092 ps
+     705.8  data required time
+    -170.7  slack (VIOLATED)
+
+Since qt-3 the stitch puts a buffer beside each partition's scan input, so
+that repair_design sees the long wire, and the functional SDC drops the
+setup check into the partitions' scan inputs and to ``scan_out``, which
+the shift mode times at 10 ns. Hold is still checked in both modes. The
+early sign-off notes that this false path is for the project to prove.
+
+The top now has M6 straps. In the first round, a grid with M6 straps
+stopped in pdngen with ``PDN-0178 Remaining channel ... on M6`` between every
+pair of partitions and then ``PDN-0179 Unable to repair all channels``. Our
+first try this round, at the partition's pitch, stopped with ``PDN-0175
+Pitch 5.4000 is too small`` because the VDD strap came first and stood 4.728
+um below its VSS strap. In qt-3 the VSS strap comes first, 0.096 um below
+its VDD strap, so that each pair lies exactly on a partition's M6 pin rows
+(0.288 um wide, 5.4 um pitch), and pdngen passes. We did not find out which
+of the first round's settings needed the channel repair. The top's cells are
+joined from the M1 and M2 rails to M5, M5 to M6, M6 to M8 (cut pitch 0.078
+um) and M8 to M9 (0.114 um). The M8 straps also sat half a strap too low,
+because pdngen takes an offset to the strap's centre line, and the VSS strap
+covered only 0.076 um of the partition's 0.288 um pin. Both layers are now
+centred as intended. pdngen still gives 44 warnings
+``PDN-0110 No via inserted between M4 and M5`` on the VSS pin of the bridge
+macro at x = 410.76 um, where an M5 strap overlaps the pin by 14 nm.
+
+.. table:: Quadrant before and after
+
+   ========================================= ======== ======== ========
+   Figure                                    qt-1     qt-2     qt-3
+   ========================================= ======== ======== ========
+   Cells (synthesis)                         38,426   37,198   37,084
+   Top scan flops                            13,407   13,875   13,916
+   WNS at SS after global placement (ps)     -188.1   +12.6    +24.0
+   WNS at SS after detailed placement (ps)   failed   -170.7   +24.6
+   TNS at SS after detailed placement (ns)   failed   -1.18    0.00
+   Cells after detailed placement, no taps   n/a      45,750   45,747
+   Bridge region utilization                 51.4%    51.6%    51.7%
+   Top M6 straps                             none     none     yes
+   ========================================= ======== ======== ========
+
+The bridge's mux paths (-188 ps in qt-1) were mended in the RTL, and in qt-3
+the worst path is a tile input into ``u_stop1``, with 24.6 ps to spare after
+the 375 ps budget. With ``scan_en`` free, as the flow leaves it, WNS is -49.5
+ps, from ``scan_en`` through its buffer tree to a flop's SE pin. Sign-off
+holds ``scan_en`` low in the functional mode and times it at 10 ns in the
+shift mode. The die
+is 730.1 x 126.6 um and the bridge region 187.7 x 105.8 um. Global
+placement took 22 minutes on 8 threads, resizing 1 and detailed placement 2.
+
+The early sign-off of qt-3 (``signoff run signoff/quadrant.toml --early
+.../3_place.odb -j 8``) ends ``SIGNOFF PARTIAL`` with lock, placement (taps
+of all 45,747 cells), exceptions, constrained and sdc passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 301 s
+         note: not proved here, and so in need of the project's proof or assertion:
+         the multicycle paths, or false paths inside one clock, at constraints/quadrant_func.sdc:35
+   PASS  constrained  19 of 19 items passed, 303 s
+   PASS  sdc          20 of 20 items passed, 318 s
+   figures: timed_endpoints=80452 exceptions=8 excepted_endpoints=52 max_delays_ns=7.418
+
+Not run: clock tree, routing, hold, IR drop and chain flushing. The early
+sign-off reads the partition's views named in ``signoff/quadrant.toml``
+(``build/ring_stop/views``), not the ones this placement used.

@@ -1,33 +1,59 @@
-# Bridge region: a fence for the top's own cells between u_stop1 and u_stop2
+# Placement blockages: partitions closed, channels thinned out
 
+# A fence (dbRegion with a group) does not work here. The global placer then
+# sees only the fixed instances of the group, so it spread the bridge logic
+# over the ten macros inside the fence, and detailed placement gave up on it
+# (DPL-0017). The top's cells are free instead, and blockages keep them out
+# of the partitions and mostly out of the channels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(QUADRANT_ROW_HALO) * $dbu)}]
+set core [$block getCoreArea]
 
-set stop1 [$block findInst u_stop1]
-set stop2 [$block findInst u_stop2]
-if {$stop1 eq "NULL" || $stop2 eq "NULL"} {
-  utl::error FLW 971 "bridge region: u_stop1 or u_stop2 is missing"
-}
-set left [expr {[[$stop1 getBBox] xMax] + $halo}]
-set right [expr {[[$stop2 getBBox] xMin] - $halo}]
-set bottom [[$stop1 getBBox] yMin]
-set top [[$stop1 getBBox] yMax]
-
-set region [odb::dbRegion_create $block bridge_region]
-odb::dbBox_create $region $left $bottom $right $top
-
-# Every cell of the synthesized netlist goes into the region. Port buffers,
-# repeaters and the clock tree come later and join no group, so they are
-# free to use the channels.
-set group [odb::dbGroup_create $region bridge_logic]
-set members 0
+set stops {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
+  if {[[$inst getMaster] getName] eq "ring_stop"} {
+    lappend stops [list [[$inst getBBox] xMin] $inst]
   }
-  $group addInst $inst
-  incr members
 }
-utl::info FLW 972 "bridge region [expr {double($right - $left) / $dbu}] x [expr {double($top - $bottom) / $dbu}] um, $members cells"
+set stops [lmap entry [lsort -integer -index 0 $stops] { lindex $entry 1 }]
+if {[llength $stops] != 4} {
+  utl::error FLW 971 "bridge region: expected 4 ring_stop instances, found [llength $stops]"
+}
+
+# partitions and their row halo
+foreach stop $stops {
+  set box [$stop getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Channels get soft blockages that leave the global placer part of their
+# sites, enough for the port buffers and repeaters. Detailed placement and
+# the resizer ignore soft blockages.
+set band_bottom [[[lindex $stops 0] getBBox] yMin]
+set band_top [[[lindex $stops 0] getBBox] yMax]
+set channels [list \
+  [list [$core xMin] [$core yMin] [$core xMax] [expr {$band_bottom - $halo}]] \
+  [list [$core xMin] [expr {$band_top + $halo}] [$core xMax] [$core yMax]]]
+set left [$core xMin]
+foreach stop $stops {
+  set box [$stop getBBox]
+  lappend channels [list $left [expr {$band_bottom - $halo}] [expr {[$box xMin] - $halo}] [expr {$band_top + $halo}]]
+  set left [expr {[$box xMax] + $halo}]
+}
+lappend channels [list $left [expr {$band_bottom - $halo}] [$core xMax] [expr {$band_top + $halo}]]
+
+# The channel between u_stop1 and u_stop2 is the bridge region itself.
+set bridge [lindex $channels 4]
+set channels [lreplace $channels 4 4]
+
+foreach channel $channels {
+  set blockage [odb::dbBlockage_create $block {*}$channel]
+  $blockage setSoft
+  $blockage setMaxDensity $::env(QUADRANT_CHANNEL_DENSITY)
+}
+
+lassign $bridge x_min y_min x_max y_max
+utl::info FLW 972 "bridge region [expr {double($x_max - $x_min) / $dbu}] x [expr {double($band_top - $band_bottom) / $dbu}] um,\
+ [llength $channels] channels open to [format %.0f $::env(QUADRANT_CHANNEL_DENSITY)]%"

@@ -7,7 +7,9 @@ export PLATFORM = asap7
 QUADRANT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 QUADRANT_FLOW := $(QUADRANT_HOME)/flow/quadrant
 
-# partition abstract, from the ring_stop flow
+# partition abstract
+# The partition's own views by default. A run can point RING_STOP_VIEWS at
+# views written elsewhere, as an absolute path.
 RING_STOP_VIEWS ?= $(QUADRANT_HOME)/build/ring_stop/views
 RING_STOP_LEF ?= $(RING_STOP_VIEWS)/ring_stop.lef
 RING_STOP_LIB ?= $(firstword $(wildcard $(RING_STOP_VIEWS)/ring_stop_slow.lib $(RING_STOP_VIEWS)/ring_stop_SS.lib))
@@ -75,6 +77,10 @@ export MACRO_ROWS_HALO_Y = $(QUADRANT_ROW_HALO)
 export PDN_TCL = $(QUADRANT_FLOW)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(QUADRANT_FLOW)/layer_rc.tcl
 
+# The flow's own metrics take minutes a stage at this size, and the
+# quadrant's reports after placement give the figures that we follow.
+export SKIP_REPORT_METRICS = 1
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -83,5 +89,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export QUADRANT_CHANNEL_DENSITY = 40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(QUADRANT_FLOW)/bridge_region.tcl
-export POST_GLOBAL_PLACE_TCL = $(QUADRANT_FLOW)/place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(QUADRANT_FLOW)/global_place_report.tcl
+export PRE_RESIZE_TCL = $(QUADRANT_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(QUADRANT_FLOW)/detail_place_report.tcl

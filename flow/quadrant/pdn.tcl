@@ -1,4 +1,4 @@
-# Quadrant power grid: rails and M5 straps for the top's cells, mesh on M8/M9
+# Quadrant power grid: rails, M5 and M6 straps for the top's cells, mesh on M8/M9
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -55,48 +55,58 @@ set vss_row [expr {double([lindex $vss_rows 0]) / $dbu}]
 set vss_shift [expr {fmod($vss_row - $vdd_row + $strap_pitch, $strap_pitch)}]
 set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 
-# M8 straps stay under 0.5 um wide, where the spacing table asks for only
-# 0.04 um, because a partition's VDD and VSS rows may lie 0.384 um apart.
-# Rows that close get straps that meet at their midpoint, each still
-# covering its own row. The nearer VSS row decides which strap comes first.
-set m8_width 0.48
-set m8_spacing 0.04
+# The nearer VSS row decides which strap of a pair comes first. Note that
+# pdngen takes a strap's offset to its centre line.
 if {$vss_shift <= $strap_pitch / 2} {
   set gap $vss_shift
   set lower $vdd_row
-  set m8_first POWER
+  set first POWER
 } else {
   set gap [expr {$strap_pitch - $vss_shift}]
   set lower [expr {$vdd_row - $gap}]
-  set m8_first GROUND
+  set first GROUND
 }
+
+# The top's M6 straps continue the partition's rows through the channels
+# and the bridge region, as wide as the partition's pins.
+set m6_width 0.288
+set m6_spacing [expr {$gap - $m6_width}]
+set m6_offset [expr {fmod($lower - $core_bottom + 2 * $strap_pitch, $strap_pitch)}]
+
+# M8 straps stay under 0.5 um wide, where the spacing table asks for only
+# 0.04 um, because a partition's VDD and VSS rows may lie 0.384 um apart.
+# Rows that close get straps that meet at their midpoint, each still
+# covering its own row.
+set m8_width 0.48
+set m8_spacing 0.04
 if {$gap >= $m8_width + $m8_spacing} {
   set m8_spacing [expr {$gap - $m8_width}]
-  set m8_bottom [expr {$lower - $m8_width / 2}]
+  set m8_centre $lower
 } else {
-  set m8_bottom [expr {$lower + $gap / 2 - $m8_spacing / 2 - $m8_width}]
+  set m8_centre [expr {$lower + $gap / 2 - $m8_spacing / 2 - $m8_width / 2}]
 }
-set m8_offset [expr {fmod($m8_bottom - $core_bottom + 2 * $strap_pitch, $strap_pitch)}]
-utl::info FLW 963 "M8 straps: width $m8_width, pitch $strap_pitch, offset $m8_offset"
+set m8_offset [expr {fmod($m8_centre - $core_bottom + 2 * $strap_pitch, $strap_pitch)}]
+utl::info FLW 963 "M6 and M8 straps: pitch $strap_pitch, offsets $m6_offset and $m8_offset"
 
 # rails and straps of the top's cells
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch \
+  -offset $m6_offset -starts_with $first
 
 # mesh
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch \
-  -offset $m8_offset -starts_with $m8_first
+  -offset $m8_offset -starts_with $first
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# The top has no M6 straps of its own: with them, pdngen found the channels
-# between partitions unrepairable (PDN-0179). Its cells reach M8 by stacked
-# vias from the M5 straps. Vias above M6 need a wider cut pitch than
-# pdngen's default to pass the V6 and V8 spacing rules.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M6}
+# Vias above M6 need a wider cut pitch than pdngen's default to pass the V6
+# and V8 spacing rules.
+add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions

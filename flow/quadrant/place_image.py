@@ -1,4 +1,4 @@
-"""Quadrant picture after global placement: partitions, macros, cells and ports."""
+"""Quadrant picture after placement: partitions, macros, cells and ports."""
 import os
 import struct
 import sys
@@ -21,6 +21,11 @@ BRIDGE_CELL = (b"\xe0\x90\x30", None)
 CHANNEL_CELL = (b"\xc0\x20\x20", None)
 REGION = b"\x20\x90\x20"
 PORT = b"\x00\x00\x00"
+
+# bridge region, the gap between u_stop1 and u_stop2
+west = block.findInst("u_stop1").getBBox()
+east = block.findInst("u_stop2").getBBox()
+bridge = (west.xMax(), west.yMin(), east.xMin(), west.yMax())
 
 
 def fill(x_min, y_min, x_max, y_max, color, outline=None):
@@ -47,15 +52,14 @@ for inst in block.getInsts():
         kind = MACRO
     elif master.getName().startswith("TAPCELL"):
         continue
-    elif inst.getGroup() is not None:
+    elif (bridge[0] <= (box.xMin() + box.xMax()) // 2 < bridge[2]
+          and bridge[1] <= (box.yMin() + box.yMax()) // 2 < bridge[3]):
         kind = BRIDGE_CELL
     else:
         kind = CHANNEL_CELL
     fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), *kind)
 
-for region in block.getRegions():
-    for box in region.getBoundaries():
-        fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), None, REGION)
+fill(*bridge, None, REGION)
 
 for bterm in block.getBTerms():
     for pin in bterm.getBPins():

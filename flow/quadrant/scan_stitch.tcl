@@ -1,0 +1,247 @@
+# Quadrant scan chains: a top segment, then two partition chains
+
+# Chain k starts at scan_in[k] with a segment of the top's own flops, which
+# ends in a lockup latch. It then runs through one partition chain and the
+# chain of the same number in the neighbouring partition, and leaves from
+# that partition's lockup latch on scan_out[k]. Chains 0 to 7 take the west
+# half of the bridge region, then u_stop1 and u_stop0. Chains 8 to 15 take
+# the east half, then u_stop2 and u_stop3.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set band [expr {2.7 * [$block getDbUnitsPerMicron]}]
+set stop_chains 8
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+proc scan_port {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 981 "scan stitch: no port $name"
+  }
+  return $bterm
+}
+
+proc scan_pin {block inst_name pin_name} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 982 "scan stitch: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 983 "scan stitch: $inst_name has no pin $pin_name"
+  }
+  return $iterm
+}
+
+# The net on an output pin, made if the pin has none
+proc output_net {block iterm name} {
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block $name]
+  }
+  return [$iterm getNet]
+}
+
+# A buffer beside a partition's scan input, in the south channel. The
+# partition's Liberty view gives its pins no transition limit, so
+# repair_design would leave a long wire into the pin unbuffered.
+proc buffer_before {block iterm name} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  set edge [[[$iterm getInst] getBBox] yMin]
+  set gap [expr {round(2 * $::env(QUADRANT_ROW_HALO) * [$block getDbUnitsPerMicron])}]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$edge - $gap}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Serpentine order of the placed scan flops in each half
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y [$inst getName] $inst]
+  }
+}
+set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
+set count [llength $flops]
+if {$count < 2 * $stop_chains} {
+  utl::error FLW 984 "scan stitch: only $count scan flops"
+}
+set halves [list [lrange $flops 0 [expr {$count / 2 - 1}]] [lrange $flops [expr {$count / 2}] end]]
+
+set segments {}
+foreach half $halves {
+  set ordered {}
+  foreach entry $half {
+    lassign $entry x y name inst
+    set row [expr {int($y / $band)}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $name $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $ordered]]]
+  set size [llength $ordered]
+  for {set part 0} {$part < $stop_chains} {incr part} {
+    set first [expr {$part * $size / $stop_chains}]
+    set last [expr {($part + 1) * $size / $stop_chains - 1}]
+    lappend segments [lmap entry [lrange $ordered $first $last] { lindex $entry 3 }]
+  }
+}
+
+# The partitions' scan inputs are tied together in the RTL until now, and
+# their scan outputs drive nothing.
+set old_nets {}
+foreach name {u_stop0 u_stop1 u_stop2 u_stop3} {
+  for {set index 0} {$index < $stop_chains} {incr index} {
+    set iterm [scan_pin $block $name "scan_in\[$index\]"]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+# Removes the buffers and tie cells that drove a scan pin before
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|TIE|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+set chain 0
+foreach segment $segments {
+  if {$chain < $stop_chains} {
+    set stops {u_stop1 u_stop0}
+    set index $chain
+  } else {
+    set stops {u_stop2 u_stop3}
+    set index [expr {$chain - $stop_chains}]
+  }
+
+  # Head on scan_in, after its port buffer if it has one
+  set head [scan_port $block "scan_in\[$chain\]"]
+  set shift_net [$head getNet]
+  if {$shift_net eq "NULL"} {
+    set shift_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $head connect $shift_net
+  }
+  foreach iterm [$shift_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set shift_net [output_net $block $pin "scan_in_buffered_$chain"]
+        }
+      }
+    }
+  }
+
+  # top segment, flop to flop through QN
+  foreach flop $segment {
+    [$flop findITerm SI] connect $shift_net
+    set shift_net [output_net $block [$flop findITerm QN] "[$flop getName]_scan_qn"]
+  }
+
+  # Lockup latch on the last flop's clock, placed beside it
+  set tail [lindex $segment end]
+  set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+  [$latch findITerm D] connect $shift_net
+  [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+  lassign [$tail getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set shift_net [odb::dbNet_create $block "scan_top_$chain"]
+  [$latch findITerm Q] connect $shift_net
+
+  # two partition chains
+  foreach stop $stops {
+    [buffer_before $block [scan_pin $block $stop "scan_in\[$index\]"] scan_buffer_${stop}_$index] connect $shift_net
+    set shift_net [output_net $block [scan_pin $block $stop "scan_out\[$index\]"] "scan_${stop}_$index"]
+  }
+
+  # Tail on scan_out, which the RTL ties low until now. A port buffer
+  # stays and takes the partition's output.
+  set tail_port [scan_port $block "scan_out\[$chain\]"]
+  set port_net [$tail_port getNet]
+  set port_buffer "NULL"
+  set old_net "NULL"
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$port_buffer ne "NULL"} {
+    foreach iterm [$port_buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $shift_net
+      }
+    }
+  } else {
+    set old_net $port_net
+    if {$old_net ne "NULL"} {
+      $tail_port disconnect
+    }
+    $tail_port connect $shift_net
+  }
+  if {$old_net ne "NULL"} {
+    lappend old_nets [$old_net getName]
+  }
+
+  utl::info FLW 985 "scan stitch: chain $chain has [llength $segment] top flops, then $stops chain $index"
+  incr chain
+}
+
+# The buffers that placement put on the shared scan inputs now drive
+# nothing. They go once every chain has its head, so that the port buffers
+# stay.
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_dead_drivers $net
+  }
+}
+
+# every scan input of a top flop and a partition taken
+set loose 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    incr loose
+  }
+  if {$master eq "ring_stop"} {
+    for {set index 0} {$index < $stop_chains} {incr index} {
+      if {[[$inst findITerm "scan_in\[$index\]"] getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+  }
+}
+if {$loose > 0} {
+  utl::error FLW 986 "scan stitch: $loose scan inputs left open"
+}
+utl::info FLW 987 "scan stitch: $count top flops in [llength $segments] chains"
