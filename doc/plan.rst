@@ -138,7 +138,7 @@ A stop injects on a lane in a cycle when all of these hold:
 * the slot is free: no flit arrives, or the arriving flit is ejected here;
 * the incoming token vector has the head's target bit set;
 * no slot-starvation bit of another stop is set in the incoming starvation
-  vector, or this stop is slot-starving itself;
+  vector, or this stop's head is over its own threshold;
 * the head does not yield to a reservation (below).
 
 The head carries its target as a one-hot vector, registered when the flit
@@ -171,11 +171,14 @@ changes under the counter.
 * When, in addition, the flag is set, the stop is also *slot-starving*. It
   raises its own bit in the lane's slot-starvation vector, which travels
   against the flits, is registered at every stop, and is dropped 12 hops
-  upstream. Upstream stops that see any bit set, and are not slot-starving
-  themselves, do not inject on that lane.
+  upstream. Upstream stops that see any bit set, and whose own head is not
+  over its threshold, do not inject on that lane.
 * A head whose target has stopped issuing tokens (a full buffer, or a bridge
   whose link is stalled) sees no token for 25 cycles, so its flag drops and it
-  only reserves. Slot starvation, which holds back the whole lane upstream,
+  only reserves. It stays exempt from other stops' starvation bits while it
+  is over its threshold; the stop pipeline model showed that a head whose flag
+  had lapsed could otherwise be overtaken without bound. Slot starvation,
+  which holds back the whole lane upstream,
   therefore stands only while tokens come and slots do not. With a flag that
   stayed set for the whole wait, one head waiting for a stalled bridge held
   back every stop 12 hops upstream, and the testbench's ``cross_stall`` run

@@ -38,14 +38,15 @@ Running
 ``make model`` translates each model with rumur into ``build/model/``,
 compiles it (``cc -O2 -mcx16``) and runs it with four threads under a
 300-second limit. It fails on a counterexample, a time-out, a crash or a run
-that explored no states. ``make model-counterexamples`` rebuilds seven variants
+that explored no states. ``make model-counterexamples`` rebuilds eight variants
 in which one rule is set back to a rejected choice, and fails unless each
 variant stops with its expected counterexample, which shows that the main
-properties can fail. Neither target runs in CI.
+properties can fail. Two of them also turn on the exemption proposed under
+Counterexamples. Neither target runs in CI.
 
 The reference model runs with ``python3 model/majorca_model.py --scenario
 NAME`` (``all`` runs every scenario), and ``tests/test_majorca_model.py``
-checks its predictions with pytest in about 30 seconds.
+checks its predictions with pytest in about 40 seconds.
 
 Credit tracker timing
 ---------------------
@@ -124,17 +125,21 @@ the credit tracker with its eject register, history, occupancy and pacing,
 and per sender the wait counter, token flag and pass count.
 
 A sender over its threshold always reserves its target, and it also
-slot-starves when its flag is set. The flag is set by any token of the target
-that the head sees without injecting, including one that it passes on for a
-reservation. While a reservation stands, every token of the target that
-reaches the sender counts against its pass budget, whether or not its slot is
-free, and it takes the first token after the budget is spent.
+slot-starves while it has seen a token of the target in the last 7 cycles.
+The token flag is therefore a count. Any token of the target that reaches
+the head loads it with 7, including one that the head passes on for a
+reservation, it runs down by one in every other cycle, and it clears on
+injection. While a reservation stands, every
+token of the target that reaches the sender counts against its pass budget,
+whether or not its slot is free, and it takes the first token after the
+budget is spent.
 
 ============================== ==================== ======================
 Quantity                       Specification        Model
 ============================== ==================== ======================
 token and starvation reach     12                   3
 history                        25                   7
+token flag window              25                   7
 address buffer                 8                    2
 pacing                         above 2 open,        above 0 open,
                                one token in 3       one token in 3
@@ -144,7 +149,14 @@ pass budget                    12 - k               3 - k
 
 The sizes keep the ratios of the full ring. A buffer of 2 against a longest
 round trip of 7 is close to the 8 against 25 of the address layer, and the
-threshold of 11 is the floor above history plus reach.
+threshold of 11 is the floor above history plus reach. The token flag window
+is the history at both sizes, because the specification ties it to
+``HISTORY``. A window of 7 therefore stands for 25 in the same way that the
+model's round trip of 7 stands for the ring's 25.
+
+A flag count that runs out before the wait passes the threshold can never
+make the head starve. The model folds such a count to zero (when the wait
+plus the count is at most 12), which removes states that differ only in it.
 
 rumur can only check that a good state stays reachable, which is too weak for
 fairness, so fairness is written as bounded invariants over counters added to
@@ -156,11 +168,25 @@ the model:
   12 flits to its target, however the tile stalls;
 * stream rate: once a single sender has streamed alone for 24 cycles with a
   ready tile, every window of ``2k + 1`` cycles holds at least two of its
-  flits, which is the credit loop's rate at this depth.
+  flits, which is the credit loop's rate at this depth;
+* lane release: 13 cycles after the tracker issued its last token, no
+  starvation bit stands at any stop or in any sender's register.
 
-Both bounds are the smallest that pass. A wait bound of 25 and overtaking
-bounds of 10 and 11 each give a counterexample. The model also checks that
-no arrival lacks its promise and that the buffer never overflows.
+The model has one target, so it holds none of the other streams that a
+stalled target must not slow down. Starvation bits are the only way a stop
+can hold back traffic for other targets on its lane, so the lane release
+property stands in for those streams. The bound of 13 follows from the
+timing: a token reaches the farthest sender 3 cycles after its issue, its
+flag then lasts 7 cycles, and its bit needs 3 more cycles to leave the last
+stop within reach. We did not run a bound of 12.
+
+With the sticky flag of the earlier specification both bounds were the
+smallest that passed. A wait bound of 25 and overtaking bounds of 10 and 11
+each gave a counterexample. With the 7-cycle flag the wait bound of 26 still
+holds, but the overtaking bound fails, and so does a bound of 40 (see
+Counterexamples). The model
+also checks that no arrival lacks its promise and that the buffer never
+overflows.
 
 Bridge link model
 -----------------
@@ -188,24 +214,35 @@ comes home once both sides stay up.
 Results
 -------
 
-The runs below used rumur 2025.02.02 with four threads, through ``make
-model``.
+The runs below used rumur 2025.02.02 with four threads. The first two rows
+are from ``make model``, which stopped at the stop pipeline model after
+5 minutes in all. The bridge model was then run on its own, and the last two
+stop pipeline rows are single runs of edited copies of the model.
 
-=================== ============= ================ =========== ==========
-Model               States        Rules fired      Time        Result
-=================== ============= ================ =========== ==========
-ring_protocol       383,845       3,465,248        93 s        no error
-stop_pipeline       2,483,411     39,734,576       228 s       no error
-bridge_link         6,659         79,908           below 1 s   no error
-=================== ============= ================ =========== ==========
+==================================== ============= ============== =========== ==================
+Model                                States        Rules fired    Time        Result
+==================================== ============= ============== =========== ==================
+ring_protocol                        383,845       3,465,248      92 s        no error
+stop_pipeline                        2,111,476     33,113,825     190 s       bounded overtaking
+                                                                              fails
+stop_pipeline, no overtaking bound   2,303,192     36,851,072     221 s       no error
+stop_pipeline, proposed exemption    2,113,490     33,815,840     207 s       no error
+bridge_link                          6,659         79,908         below 1 s   no error
+==================================== ============= ============== =========== ==================
 
-The ring model spends about a minute of its time proving the liveness
-property after the search. ``make model`` took 5 minutes 29 seconds in all,
-and ``make model-counterexamples`` about 6 minutes for its seven variants.
-The stop pipeline model is the closest to the 300-second limit, and so is its
-variant without a pass budget, which needed 217 s and 226 s in two runs to
-reach its counterexample. The search runs on four threads, so the trace that
-a variant reports can differ from run to run, and the traces below are from
+``make model`` therefore fails at the stop pipeline model until the
+specification settles the overtaking case below. Its trace has stop 0
+overtaken 13 times in 93 cycles. The run without the
+overtaking bound is the same model with that invariant replaced by ``true``,
+and it shows that every other property holds with the new flag. Its state
+count is below the 2,483,411 of the sticky flag, and it stays under the
+300-second limit. We did not measure how much of the drop comes from the
+folding of spent flag counts. The four stop pipeline variants of ``make model-counterexamples`` found
+their counterexamples in 27 s (sticky flag holding the lane), 88 s (no
+reservation after a token), 150 s (no pass budget) and 26 s (pacing a used
+stream). The ring and bridge variants were not run again, as those models
+have not changed. The search runs on four threads, so the trace that a
+variant reports can differ from run to run, and the traces below are from
 one run.
 
 Changes to the models
@@ -217,6 +254,9 @@ rules changed in every model that holds them.
 =============================== ================================= ==============================
 Rule                            Before                            Now
 =============================== ================================= ==============================
+token flag                      set by a token for the whole wait a count loaded with 25 by each
+                                                                  token, slot starvation only
+                                                                  while it is not zero
 tracker sees an arrival         in the ejection cycle, age ``2k`` a cycle later, age ``2k + 1``
 take by the tile                frees its entry a cycle later     frees it for the same
                                                                   cycle's issue decision
@@ -246,16 +286,56 @@ the RTL does. That raises the
 overtaking bound of the pipeline model from 9 to 12 and leaves the wait bound
 at 26.
 
-The stop pipeline model now has 2,483,411 states, against 1,793,527 before
+The stop pipeline model then had 2,483,411 states, against 1,793,527 before
 these changes. We did not measure how much of the growth the registered
 vectors cause. The run stays under the limit, so we kept them in the model.
+
+The latest change is to the token flag. The testbench's ``cross_stall`` run
+found a head that waited for a stalled bridge and kept its slot-starvation
+bit for the whole stall, because its flag, once set, stayed set until it
+injected. Every stop up to 12 hops upstream then stopped injecting on that
+lane, whatever its target. The flag is now a count that each token of the
+target loads with 25 and that runs down otherwise, and the stop slot-starves
+only while it is not zero. A target that issues no tokens thus releases the
+lane 25 cycles after its last token, plus the travel of the token and of the
+bit. The reference model and the stop pipeline model both hold the new flag,
+and each keeps the old one as a variant.
 
 Counterexamples
 ---------------
 
-The first case led to a rule of the specification. The others confirm
-rules of the specification. Every case is a variant in ``make
-model-counterexamples``.
+The first case is open. It is a failure of the model as specified, and
+we propose a rule for it below. The second led to a rule of the
+specification, and the others confirm rules of the specification. Every
+case but the first is a variant in ``make model-counterexamples``.
+
+**Far sender overtaken without bound** (the specified flag). The tile takes
+two flits in every 15 cycles, and the tracker issues three tokens in that
+time. Stop 2 (1 hop) and stop 1 (2 hops) reserve and pass tokens within
+their budgets, then take them, and each token that reaches stop 0 (3 hops)
+comes 15 cycles after the previous one. Stop 0's flag has run out by then, so
+it is not starving, and the bit of stop 2, which starved until it injected
+just before, still stands in stop 0's register. Stop 0 must therefore
+let the token pass. With the overtaking bound raised to 40 the checker
+found stop 0 overtaken 41 times in a trace of 271 cycles, in which the same
+15-cycle pattern repeats. Nothing in the rule ties this to the model's
+size, since at full size a stop whose tokens come more than 25 cycles apart
+loses its exemption in the same way. We have not reproduced it in the
+reference model. Its ``three_senders`` pattern with a tile taking one flit in
+30 served every sender with either flag, with the longest wait 112 cycles.
+
+We propose that a head over its threshold ignore the other stops'
+slot-starvation bits, whether or not its own flag is set
+(``EXEMPT_OVER_THRESHOLD`` true). With the sticky flag every head over
+its threshold that had seen a token was exempt in this way. An exempt head with no recent
+token raises no bit, so it holds no other stop back, and it can only inject
+when a token of its target comes. The model with this rule passes every
+property, the wait bound of 26 and the overtaking bound of 12 included, with
+2,113,490 states in 207 s. The model has a single target, so it cannot show
+whether such a head, injecting past the bit of a stop that starves for
+another target, costs that stop more than it did before. The RTL and the
+specification keep the exemption for starving heads only, so the model does
+too until the specification decides.
 
 **Sticky token flag starves a sender** (``RESERVE_AFTER_TOKEN`` false). A
 head that has seen one token while its slot was taken has its flag set, and
@@ -263,11 +343,24 @@ with this variant it then only slot-starves, which holds back the stops
 upstream of it and never the nearer stop that takes its tokens. In the first
 runs stop 1 (2 hops) waited past 100 cycles while stop 2 (1 hop) took every
 token. The same happens on the full ring in the reference model (scenario
-``sticky_flag``): stop 10 gets no flit in the last 1000 of 3000 cycles while
+``sticky_flag`` with both rules as first specified): stop 10 gets no flit in the last 1000 of 3000 cycles while
 stop 11 takes one every cycle. The specification now has a head over its
-threshold always reserve. With the present bounds the checker reaches the
-overtaking bound first, with stop 1 overtaken 13 times in a trace of 24
-cycles.
+threshold always reserve. The variant starts from the model with the
+proposed exemption, because the specified model already fails the
+overtaking bound. The checker reaches that bound first, with stop 1
+overtaken 13 times in a trace of 24 cycles. The 25-cycle flag alone would
+also serve stop 10 in the reference model, because the flag of a head that
+sees no token runs out and the head then reserves.
+
+**Sticky flag holds the lane** (``STICKY_SEEN`` true). This is the case
+that the testbench found. In a trace of 17 cycles, stop 2 sees a token while
+stop 1's flit is in its slot, the tile stalls and the two buffer entries
+fill. The tracker issues no more tokens, and stop 2's head passes its
+threshold with the flag still set. Its slot-starvation bit stands 13 cycles
+after the last token, and it would stand for the rest of the stall. With
+the 7-cycle flag the lane release property passes. In the reference model
+(scenario ``target_stall``) the sticky flag brings the streams of stops 10
+and 5 down from 0.73 and 0.89 to 0.015 flit a cycle while stop 16 is full.
 
 **Pacing a used stream** (``PACE_ONLY_ON_LAPSE`` false). With pacing whenever
 promises are open, a lone sender 2 hops away gets one flit in 3 cycles
@@ -275,8 +368,9 @@ instead of two in 5. Pacing only after a lapse, as specified, passes.
 
 **No pass budget** (``PASS_BUDGET`` false). With the tile stalling, the
 reservation of one sender stands while the others keep taking the target's
-tokens. The trace has stop 1 overtaken 13 times in 41 cycles. With the
-budget of ``3 - k`` it is overtaken at most 12 times.
+tokens. This variant also starts from the model with the proposed
+exemption. The trace has stop 1 overtaken 13 times in 36 cycles, found after
+150 s. With the budget of ``3 - k`` it is overtaken at most 12 times.
 
 **Short settle time** (``SETTLE`` 3). The sending side is reset for one cycle.
 The receiver had granted a credit just before it saw the link go down. The
@@ -325,7 +419,9 @@ pipeline and says so in the code: an ejected data flit is registered once
 before its write and a macro read takes a cycle. The mirror at every bridge
 stop drains its ingress every cycle. It keeps one send queue for each
 ingress queue of our bridge and sends round robin between the directions,
-as the bridge's own egress does. The scenario ``saturate`` measures
+as the bridge's own egress does. The token flag is the specified 25-cycle
+count, and ``Ring(recent_token=False)`` keeps the flag set for the whole
+wait, as before. The scenario ``saturate`` measures
 quadrant 1 (stops 6 to 10), and a data rate of one flit a cycle is 38.4 GB/s
 at 0.833 ns and 32 bytes a flit.
 
@@ -355,6 +451,16 @@ three_senders          stops 9, 10 and 11 to stop 12 with a tile taking one
                        waits of at most 71 cycles
 tile_stall             while stop 3's tile stalls, the stream to stop 4
                        keeps 1.0 flit a cycle
+target_stall           stops 13 and 15 send to stop 16, whose tile stops
+                       taking for 1000 cycles, while stop 10 streams to
+                       stop 15 through stop 13's slot and stop 5 streams to
+                       stop 9: from 200 cycles into the stall these two keep
+                       0.73 and 0.89 flit a cycle (8/11 and 8/9, their rates
+                       alone), and stop 13's flag is clear
+sticky_flag            stops 10 and 11 send to stop 12 after stop 9 has
+                       crossed stop 10's slot: stop 10 gets about 500 of the
+                       last 1000 cycles' flits, and none with the rules as
+                       first specified
 bridge_reset           a 2-cycle reset of the mirror loses 4 flits in flight
                        and stops arrivals for 24 cycles
 quadrant_reset         flits on tokens from before the reset arrive during

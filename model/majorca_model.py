@@ -189,7 +189,7 @@ class EjectBuffer:
 
 
 class Monitor:
-    """Wait counter, token flag and pass count of one lane's selected head."""
+    """Wait counter, token recency count and pass count of one lane's selected head."""
 
     def __init__(self):
         self.threshold = THRESHOLD_RESET
@@ -198,7 +198,7 @@ class Monitor:
 
     def clear(self):
         self.wait = 0
-        self.seen = False
+        self.seen = 0
         self.passed = 0
 
     def over(self):
@@ -392,9 +392,10 @@ class Mirror:
 class Ring:
     """One ring of RING_STOPS stops, four lanes, with a mirror at every bridge."""
 
-    def __init__(self, ring=0, reserve_after_token=True):
+    def __init__(self, ring=0, reserve_after_token=True, recent_token=True):
         self.ring = ring
         self.reserve_after_token = reserve_after_token
+        self.recent_token = recent_token
         self.cycle = 0
         self.lanes = {lane: {"flit": [None] * RING_STOPS, "eject": [False] * RING_STOPS,
                              "token": [0] * RING_STOPS, "starve": [0] * RING_STOPS,
@@ -559,7 +560,7 @@ class Ring:
                     monitor.clear()
                 else:
                     target = head.target
-                    starving = monitor.over() and monitor.seen
+                    starving = monitor.over() and monitor.seen > 0
                     reserving = monitor.over() and (self.reserve_after_token or not monitor.seen)
                     has_token = in_token >> target & 1
 
@@ -585,7 +586,13 @@ class Ring:
                             self.selected[stop, direction] = None
                     else:
                         monitor.wait = min(monitor.wait + 1, WAIT_LIMIT)
-                        monitor.seen = monitor.seen or bool(has_token)
+                        # The seen count runs down so that a head whose
+                        # target issues no tokens stops slot-starving. Without
+                        # recent_token the flag stays set for the whole wait.
+                        if has_token:
+                            monitor.seen = HISTORY
+                        elif self.recent_token:
+                            monitor.seen = max(monitor.seen - 1, 0)
 
                 # vectors for the next stop
                 token_out[stop] = (in_token & ~consumed & self.keep_token[lane][stop]) | (issued[stop, lane] << stop)
@@ -904,12 +911,12 @@ def scenario_quadrant_reset(cycles=600, reset_at=296):
             "first_arrival_after_hold_off": min(c for c in after if c > reset_at + HISTORY) - reset_at}
 
 
-def scenario_sticky_flag(reserve_after_token=True, cycles=3000, busy_until=200):
+def scenario_sticky_flag(reserve_after_token=True, recent_token=True, cycles=3000, busy_until=200):
     """Stops 10 and 11 stream address flits to stop 12. Until busy_until,
     stop 9 streams to stop 13 through stop 10's slot, so stop 10 sees a
     token it cannot use and its flag is set. Afterwards stop 11 takes every
-    token, and stop 10 is served only if it may still reserve."""
-    ring = Ring(reserve_after_token=reserve_after_token)
+    token, and stop 10 is served only if it reserves."""
+    ring = Ring(reserve_after_token=reserve_after_token, recent_token=recent_token)
     for cycle in range(cycles):
         offers = {(10, "read_req"): Flit("addr", node(0, 12), 10, cycle),
                   (11, "read_req"): Flit("addr", node(0, 12), 11, cycle)}
@@ -922,6 +929,33 @@ def scenario_sticky_flag(reserve_after_token=True, cycles=3000, busy_until=200):
             late[stop] += 1
     ring.check_order()
     return {"late_flits": late, "wait": ring.monitors[10, ("addr", "eb")].wait}
+
+
+def scenario_target_stall(recent_token=True, cycles=1400, stall=(400, 1400)):
+    """Stops 13 and 15 stream address flits to stop 16, whose tile stops
+    taking at cycle 400. On the same lane stop 10 streams to stop 15 through
+    stop 13's slot, and stop 5 streams to stop 9. Both are within starvation
+    reach upstream of stop 13 and must keep their rate while stop 16 is full."""
+    ring = Ring(recent_token=recent_token)
+    streams = {13: 16, 15: 16, 10: 15, 5: 9}
+    for cycle in range(cycles):
+        offers = {(stop, "read_req"): Flit("addr", node(0, target), stop, cycle)
+                  for stop, target in streams.items()}
+        ring.step(offers, tile_ready={(16, "addr"): not stall[0] <= cycle < stall[1]})
+
+    # the window starts after the waiting heads have passed their threshold
+    during = stall[0] + 200, stall[1]
+    counts = {stop: 0 for stop in streams}
+    for cycle, stop, _, _ in ring.injected:
+        if during[0] <= cycle < during[1]:
+            counts[stop] += 1
+    ring.check_order()
+    rates = {stop: round(count / (during[1] - during[0]), 3) for stop, count in counts.items()}
+    alone = {stop: round(min(1.0, ADDR_EJECT_DEPTH / (2 * hops(stop, target, "eb") + 1)), 3)
+             for stop, target in streams.items()}
+    monitor = ring.monitors[13, ("addr", "eb")]
+    return {"rate_during_stall": rates, "rate_alone": alone,
+            "stalled_head": {"wait": monitor.wait, "seen": monitor.seen}}
 
 
 def scenario_illegal_destination():
@@ -952,6 +986,7 @@ SCENARIOS = {
     "illegal_destination": scenario_illegal_destination,
     "quadrant_reset": scenario_quadrant_reset,
     "sticky_flag": scenario_sticky_flag,
+    "target_stall": scenario_target_stall,
 }
 
 

@@ -15,10 +15,22 @@ const
   -- A head over its threshold reserves even after it has seen a token. With
   -- false, as first specified, a nearer sender can starve it for good.
   RESERVE_AFTER_TOKEN: true;
+  -- A head slot-starves only if it saw a token in the last SEEN_CYCLES
+  -- cycles, 25 at full size. With STICKY_SEEN the flag stays set for the
+  -- whole wait, so a stalled target keeps the lane upstream blocked.
+  SEEN_CYCLES: 7;
+  STICKY_SEEN: false;
+  -- As specified, only a starving head ignores the other senders' bits. A
+  -- far head whose tokens come more than SEEN_CYCLES apart is then held back
+  -- by stale bits of nearer senders and overtaken without bound. With true,
+  -- any head over its threshold ignores them, and every property holds.
+  EXEMPT_OVER_THRESHOLD: false;
   WAIT_BOUND: 26;        -- cycles, while the tile takes every cycle
   OVERTAKE_BOUND: 12;    -- other injections to the target while a head waits
   WARM: 24;              -- solo cycles before the stream rate is checked
   WINDOW: 7;             -- longest credit loop, 2 * REACH + 1
+  -- no starvation bit may stand this many cycles after the last token
+  CLEAR_BOUND: 13;
 
 type
   Stop: 0..STOPS - 1;
@@ -28,6 +40,7 @@ type
   Pass: 0..REACH - 1;
   Slot: 1..WINDOW;
   Overtake: 0..OVERTAKE_BOUND + 1;
+  Seen: 0..SEEN_CYCLES;
 
   Flit: record
     valid: boolean;
@@ -38,7 +51,7 @@ var
   -- injection side of each sender stop
   head: array [Sender] of boolean;
   wait: array [Sender] of Wait;
-  seen: array [Sender] of boolean;
+  seen: array [Sender] of Seen;
   passed: array [Sender] of Pass;
   overtaken: array [Sender] of Overtake;
   stalled: array [Sender] of boolean;
@@ -59,6 +72,7 @@ var
   occupancy: 0..DEPTH;
   quiet: 0..PACE_GAP - 1;
   lapse_age: 0..HISTORY;
+  since_issue: 0..CLEAR_BOUND;
 
   -- solo stream bookkeeping
   solo: Sender;
@@ -87,12 +101,12 @@ end;
 
 function Starving(s: Sender): boolean;
 begin
-  return head[s] & wait[s] > THRESHOLD & seen[s];
+  return head[s] & wait[s] > THRESHOLD & seen[s] > 0;
 end;
 
 function Reserving(s: Sender): boolean;
 begin
-  return head[s] & wait[s] > THRESHOLD & (RESERVE_AFTER_TOKEN | !seen[s]);
+  return head[s] & wait[s] > THRESHOLD & (RESERVE_AFTER_TOKEN | seen[s] = 0);
 end;
 
 startstate "after hold-off"
@@ -100,7 +114,7 @@ begin
   for s: Sender do
     head[s] := false;
     wait[s] := 0;
-    seen[s] := false;
+    seen[s] := 0;
     passed[s] := 0;
     overtaken[s] := 0;
     stalled[s] := false;
@@ -122,6 +136,7 @@ begin
   occupancy := 0;
   quiet := 0;
   lapse_age := HISTORY;
+  since_issue := CLEAR_BOUND;
   solo := 0;
   solo_age := 0;
   for i: Slot do injected[i] := false; end;
@@ -142,7 +157,7 @@ var
   next_reserve: array [Stop] of boolean;
   next_head: array [Sender] of boolean;
   next_wait: array [Sender] of Wait;
-  next_seen: array [Sender] of boolean;
+  next_seen: array [Sender] of Seen;
   next_passed: array [Sender] of Pass;
   next_starve_seen: array [Sender] of array [Sender] of boolean;
   next_reserve_seen: array [Sender] of boolean;
@@ -161,6 +176,7 @@ var
   lapse: boolean;
   count: 0..WINDOW;
   active: 0..STOPS;
+  standing: boolean;
 begin
   refill[0] := refill0;
   refill[1] := refill1;
@@ -197,7 +213,9 @@ begin
       if j != s & starve_seen[s][j] then blocked := true; end;
       next_starve_seen[s][j] := j != s & starve_out[s + 1][j];
     end;
-    if Starving(s) then blocked := false; end;
+    if Starving(s) | (EXEMPT_OVER_THRESHOLD & head[s] & wait[s] > THRESHOLD) then
+      blocked := false;
+    end;
     next_reserve_seen[s] := in_reserve;
 
     -- every token of the target counts against the budget while reserved
@@ -233,7 +251,7 @@ begin
     if inject[s] | !head[s] then
       next_head[s] := refill[s];
       next_wait[s] := 0;
-      next_seen[s] := false;
+      next_seen[s] := 0;
       next_passed[s] := 0;
     else
       next_head[s] := true;
@@ -242,7 +260,18 @@ begin
         -- past the threshold the exact count only matters to the bound
         next_wait[s] := THRESHOLD + 1;
       end;
-      next_seen[s] := seen[s] | in_token;
+      if in_token then
+        next_seen[s] := SEEN_CYCLES;
+      elsif seen[s] > 0 & !STICKY_SEEN then
+        next_seen[s] := seen[s] - 1;
+      else
+        next_seen[s] := seen[s];
+      end;
+      -- A count that runs out before the wait passes the threshold can
+      -- never make the head starve, so fold it to zero to save states.
+      if next_wait[s] + next_seen[s] <= THRESHOLD + 1 & !STICKY_SEEN then
+        next_seen[s] := 0;
+      end;
     end;
   end;
 
@@ -295,6 +324,11 @@ begin
   elsif lapse_age < HISTORY then
     lapse_age := lapse_age + 1;
   end;
+  if issue then
+    since_issue := 0;
+  elsif since_issue < CLEAR_BOUND then
+    since_issue := since_issue + 1;
+  end;
 
   -- solo stream: one sender with a head every cycle and no other heads
   active := 0;
@@ -334,6 +368,23 @@ begin
       if i <= Loop(solo) & injected[i] then count := count + 1; end;
     end;
     assert count >= DEPTH "solo stream slower than its credit loop";
+  end;
+
+  -- A stalled target must not hold back the lane upstream, where other
+  -- streams would run. Starvation bits are the only way it could.
+  if since_issue = CLEAR_BOUND then
+    standing := false;
+    for x: Stop do
+      for j: Sender do
+        if starve_out[x][j] then standing := true; end;
+      end;
+    end;
+    for s: Sender do
+      for j: Sender do
+        if starve_seen[s][j] then standing := true; end;
+      end;
+    end;
+    assert !standing "starvation bit without a recent token";
   end;
 end;
 end;

@@ -139,6 +139,7 @@ module bridge_stop
   logic                            eb_data_reserve_hit;
   logic                            eb_data_issue;
   logic                            eb_data_starving;
+  logic                            eb_data_over_threshold;
   logic [RING_STOPS-1:0]           eb_data_reserve_own;
   logic                            eb_data_budget_left;
   logic                            eb_data_eject;
@@ -160,6 +161,7 @@ module bridge_stop
   logic                            eb_addr_reserve_hit;
   logic                            eb_addr_issue;
   logic                            eb_addr_starving;
+  logic                            eb_addr_over_threshold;
   logic [RING_STOPS-1:0]           eb_addr_reserve_own;
   logic                            eb_addr_budget_left;
   logic                            eb_addr_eject;
@@ -181,6 +183,7 @@ module bridge_stop
   logic                            wb_data_reserve_hit;
   logic                            wb_data_issue;
   logic                            wb_data_starving;
+  logic                            wb_data_over_threshold;
   logic [RING_STOPS-1:0]           wb_data_reserve_own;
   logic                            wb_data_budget_left;
   logic                            wb_data_eject;
@@ -202,6 +205,7 @@ module bridge_stop
   logic                            wb_addr_reserve_hit;
   logic                            wb_addr_issue;
   logic                            wb_addr_starving;
+  logic                            wb_addr_over_threshold;
   logic [RING_STOPS-1:0]           wb_addr_reserve_own;
   logic                            wb_addr_budget_left;
   logic                            wb_addr_eject;
@@ -346,6 +350,7 @@ module bridge_stop
     .reserve_hit (eb_data_reserve_hit),
     .issue       (eb_data_issue),
     .starving    (eb_data_starving),
+    .over_threshold (eb_data_over_threshold),
     .reserve_own (eb_data_reserve_own),
     .budget_left (eb_data_budget_left),
     .eject       (eb_data_eject),
@@ -380,6 +385,7 @@ module bridge_stop
     .reserve_hit   (eb_data_reserve_hit),
     .inject        (eb_data_inject),
     .starving      (eb_data_starving),
+    .over_threshold (eb_data_over_threshold),
     .reserve       (eb_data_reserve_own),
     .budget_left   (eb_data_budget_left)
   );
@@ -464,6 +470,7 @@ module bridge_stop
     .reserve_hit (eb_addr_reserve_hit),
     .issue       (eb_addr_issue),
     .starving    (eb_addr_starving),
+    .over_threshold (eb_addr_over_threshold),
     .reserve_own (eb_addr_reserve_own),
     .budget_left (eb_addr_budget_left),
     .eject       (eb_addr_eject),
@@ -498,6 +505,7 @@ module bridge_stop
     .reserve_hit   (eb_addr_reserve_hit),
     .inject        (eb_addr_inject),
     .starving      (eb_addr_starving),
+    .over_threshold (eb_addr_over_threshold),
     .reserve       (eb_addr_reserve_own),
     .budget_left   (eb_addr_budget_left)
   );
@@ -582,6 +590,7 @@ module bridge_stop
     .reserve_hit (wb_data_reserve_hit),
     .issue       (wb_data_issue),
     .starving    (wb_data_starving),
+    .over_threshold (wb_data_over_threshold),
     .reserve_own (wb_data_reserve_own),
     .budget_left (wb_data_budget_left),
     .eject       (wb_data_eject),
@@ -616,6 +625,7 @@ module bridge_stop
     .reserve_hit   (wb_data_reserve_hit),
     .inject        (wb_data_inject),
     .starving      (wb_data_starving),
+    .over_threshold (wb_data_over_threshold),
     .reserve       (wb_data_reserve_own),
     .budget_left   (wb_data_budget_left)
   );
@@ -700,6 +710,7 @@ module bridge_stop
     .reserve_hit (wb_addr_reserve_hit),
     .issue       (wb_addr_issue),
     .starving    (wb_addr_starving),
+    .over_threshold (wb_addr_over_threshold),
     .reserve_own (wb_addr_reserve_own),
     .budget_left (wb_addr_budget_left),
     .eject       (wb_addr_eject),
@@ -734,6 +745,7 @@ module bridge_stop
     .reserve_hit   (wb_addr_reserve_hit),
     .inject        (wb_addr_inject),
     .starving      (wb_addr_starving),
+    .over_threshold (wb_addr_over_threshold),
     .reserve       (wb_addr_reserve_own),
     .budget_left   (wb_addr_budget_left)
   );

@@ -499,6 +499,7 @@ module ring_stop
     logic                  reserve_hit;
     logic                  issue;
     logic                  starving;
+    logic                  over_threshold;
     logic [RING_STOPS-1:0] reserve_own;
     logic                  budget_left;
     logic                  arrive;
@@ -614,6 +615,7 @@ module ring_stop
       .reserve_hit  (reserve_hit),
       .issue        (issue),
       .starving     (starving),
+      .over_threshold (over_threshold),
       .reserve_own  (reserve_own),
       .budget_left  (budget_left),
       .eject        (data_eject[d]),
@@ -632,6 +634,7 @@ module ring_stop
       .reserve_hit   (reserve_hit),
       .inject        (inject),
       .starving      (starving),
+      .over_threshold (over_threshold),
       .reserve       (reserve_own),
       .budget_left   (budget_left)
     );
@@ -675,6 +678,7 @@ module ring_stop
     logic                  reserve_hit;
     logic                  issue;
     logic                  starving;
+    logic                  over_threshold;
     logic [RING_STOPS-1:0] reserve_own;
     logic                  budget_left;
     logic                  arrive;
@@ -744,6 +748,7 @@ module ring_stop
       .reserve_hit  (reserve_hit),
       .issue        (issue),
       .starving     (starving),
+      .over_threshold (over_threshold),
       .reserve_own  (reserve_own),
       .budget_left  (budget_left),
       .eject        (addr_eject[d]),
@@ -762,6 +767,7 @@ module ring_stop
       .reserve_hit   (reserve_hit),
       .inject        (inject),
       .starving      (starving),
+      .over_threshold (over_threshold),
       .reserve       (reserve_own),
       .budget_left   (budget_left)
     );

@@ -27,6 +27,7 @@ module starvation_monitor
 
   // own bits of the outgoing vectors
   output logic                   starving,
+  output logic                   over_threshold,
   output logic [RING_STOPS-1:0]  reserve,
 
   // the head may still yield a token to a reservation
@@ -50,6 +51,7 @@ module starvation_monitor
 
   assign over = wait_count > {1'b0, threshold};
   assign starving = over & seen;
+  assign over_threshold = over;
 
   // A head that saw one token and lost every later one must still reserve,
   // or the nearer sender taking its tokens is never held back.

@@ -60,6 +60,7 @@ module stop_datapath
   // credit tracker and starvation monitor
   input  logic                  issue,
   input  logic                  starving,
+  input  logic                  over_threshold,
   input  logic [RING_STOPS-1:0] reserve_own,
   input  logic                  budget_left,
 
@@ -111,7 +112,9 @@ module stop_datapath
 
   // inject decision
   assign reserve_hit = |(reserve_seen_q & head_target);
-  assign starve_block = starve_seen_q & ~starving;
+  // Any head over its threshold may inject past other stops' starvation, or a
+  // head whose seen-token flag has lapsed can be overtaken for good.
+  assign starve_block = starve_seen_q & ~over_threshold;
   assign yield = reserve_hit & budget_left;
   assign head_allowed = head_valid & ~starve_block & ~yield;
   assign token_hit = |(in_token & head_target);

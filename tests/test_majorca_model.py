@@ -78,9 +78,13 @@ def test_three_senders_each_served():
         assert wait <= 2 * model.THRESHOLD_RESET, stop
 
 
+# The flag as first specified starves stop 10. Reserving after a token, or a
+# flag that drops 25 cycles after the last token, each serve it.
 def test_sticky_flag_starves_a_sender():
-    served = model.scenario_sticky_flag(reserve_after_token=False)
+    served = model.scenario_sticky_flag(reserve_after_token=False, recent_token=False)
     assert served["late_flits"][10] == 0
+    served = model.scenario_sticky_flag(reserve_after_token=True, recent_token=False)
+    assert served["late_flits"][10] >= 300
     served = model.scenario_sticky_flag(reserve_after_token=True)
     assert served["late_flits"][10] >= 300
 
@@ -90,6 +94,24 @@ def test_tile_stall_holds_back_only_its_traffic():
     assert figures["stalled_target_rate"] == 0.0
     assert figures["other_target_rate"] >= 0.98
     assert figures["stalled_target_rate_after"] >= 0.9
+
+
+def test_full_target_holds_back_only_its_traffic():
+    figures = model.scenario_target_stall()
+    assert figures["rate_during_stall"][13] == 0.0
+    assert figures["stalled_head"]["wait"] > model.THRESHOLD_RESET
+    assert figures["stalled_head"]["seen"] == 0
+    for stop in (10, 5):
+        assert figures["rate_during_stall"][stop] >= 0.98 * figures["rate_alone"][stop], stop
+
+
+# With the flag set for the whole wait, the stalled head slot-starves and
+# stops every sender within 12 hops upstream.
+def test_sticky_seen_flag_blocks_the_lane():
+    figures = model.scenario_target_stall(recent_token=False)
+    assert figures["stalled_head"]["seen"] > 0
+    for stop in (10, 5):
+        assert figures["rate_during_stall"][stop] < 0.1, stop
 
 
 # settle time, the far side's view of it, then a credit round trip
