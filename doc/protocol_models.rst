@@ -41,8 +41,7 @@ compiles it (``cc -O2 -mcx16``) and runs it with four threads under a
 that explored no states. ``make model-counterexamples`` rebuilds eight variants
 in which one rule is set back to a rejected choice, and fails unless each
 variant stops with its expected counterexample, which shows that the main
-properties can fail. Two of them also turn on the exemption proposed under
-Counterexamples. Neither target runs in CI.
+properties can fail. Neither target runs in CI.
 
 The reference model runs with ``python3 model/majorca_model.py --scenario
 NAME`` (``all`` runs every scenario), and ``tests/test_majorca_model.py``
@@ -223,16 +222,16 @@ stop pipeline rows are single runs of edited copies of the model.
 Model                                States        Rules fired    Time        Result
 ==================================== ============= ============== =========== ==================
 ring_protocol                        383,845       3,465,248      92 s        no error
-stop_pipeline                        2,111,476     33,113,825     190 s       bounded overtaking
-                                                                              fails
+stop_pipeline, starving heads only   2,111,476     33,113,825     190 s       bounded overtaking
+exempt                                                                        fails
 stop_pipeline, no overtaking bound   2,303,192     36,851,072     221 s       no error
-stop_pipeline, proposed exemption    2,113,490     33,815,840     207 s       no error
+stop_pipeline, as specified          2,113,490     33,815,840     207 s       no error
 bridge_link                          6,659         79,908         below 1 s   no error
 ==================================== ============= ============== =========== ==================
 
-``make model`` therefore fails at the stop pipeline model until the
-specification settles the overtaking case below. Its trace has stop 0
-overtaken 13 times in 93 cycles. The run without the
+With only starving heads exempt from other stops' bits, as first specified
+with the 25-cycle flag, the stop pipeline model fails the overtaking bound.
+Its trace has stop 0 overtaken 13 times in 93 cycles. The run without the
 overtaking bound is the same model with that invariant replaced by ``true``,
 and it shows that every other property holds with the new flag. Its state
 count is below the 2,483,411 of the sticky flag, and it stays under the
@@ -324,18 +323,19 @@ loses its exemption in the same way. We have not reproduced it in the
 reference model. Its ``three_senders`` pattern with a tile taking one flit in
 30 served every sender with either flag, with the longest wait 112 cycles.
 
-We propose that a head over its threshold ignore the other stops'
-slot-starvation bits, whether or not its own flag is set
-(``EXEMPT_OVER_THRESHOLD`` true). With the sticky flag every head over
+The specification now has a head over its threshold ignore the other
+stops' slot-starvation bits, whether or not its own flag is set
+(``EXEMPT_OVER_THRESHOLD`` true, and the variant
+``pipeline_starving_only_exempt`` sets it back). With the sticky flag every head over
 its threshold that had seen a token was exempt in this way. An exempt head with no recent
 token raises no bit, so it holds no other stop back, and it can only inject
 when a token of its target comes. The model with this rule passes every
 property, the wait bound of 26 and the overtaking bound of 12 included, with
 2,113,490 states in 207 s. The model has a single target, so it cannot show
 whether such a head, injecting past the bit of a stop that starves for
-another target, costs that stop more than it did before. The RTL and the
-specification keep the exemption for starving heads only, so the model does
-too until the specification decides.
+another target, costs that stop more than it did before. ``make model`` on
+the specified rule passed in 259 s for this model, close to the 300-second
+limit on a loaded machine.
 
 **Sticky token flag starves a sender** (``RESERVE_AFTER_TOKEN`` false). A
 head that has seen one token while its slot was taken has its flag set, and
@@ -345,9 +345,7 @@ runs stop 1 (2 hops) waited past 100 cycles while stop 2 (1 hop) took every
 token. The same happens on the full ring in the reference model (scenario
 ``sticky_flag`` with both rules as first specified): stop 10 gets no flit in the last 1000 of 3000 cycles while
 stop 11 takes one every cycle. The specification now has a head over its
-threshold always reserve. The variant starts from the model with the
-proposed exemption, because the specified model already fails the
-overtaking bound. The checker reaches that bound first, with stop 1
+threshold always reserve. The checker reaches the overtaking bound first, with stop 1
 overtaken 13 times in a trace of 24 cycles. The 25-cycle flag alone would
 also serve stop 10 in the reference model, because the flag of a head that
 sees no token runs out and the head then reserves.
@@ -368,8 +366,7 @@ instead of two in 5. Pacing only after a lapse, as specified, passes.
 
 **No pass budget** (``PASS_BUDGET`` false). With the tile stalling, the
 reservation of one sender stands while the others keep taking the target's
-tokens. This variant also starts from the model with the proposed
-exemption. The trace has stop 1 overtaken 13 times in 36 cycles, found after
+tokens. The trace has stop 1 overtaken 13 times in 36 cycles, found after
 150 s. With the budget of ``3 - k`` it is overtaken at most 12 times.
 
 **Short settle time** (``SETTLE`` 3). The sending side is reset for one cycle.

@@ -42,11 +42,6 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 # from passing by accident.
 MODEL_VARIANTS := $(MODEL_BUILD)/variants
 
-# The specified model already fails bounded overtaking, so the two variants
-# that expect that failure start from the model with the exemption that
-# passes. Otherwise they would show nothing.
-MODEL_EXEMPT := s/EXEMPT_OVER_THRESHOLD: false;/EXEMPT_OVER_THRESHOLD: true;/
-
 define model_variant
 	@mkdir -p $(MODEL_VARIANTS)
 	sed -e '$(3)' $(MODEL_DIR)/$(2).m > $(MODEL_VARIANTS)/$(1).m
@@ -64,7 +59,8 @@ model-counterexamples:
 	$(call model_variant,ring_bridge_destination,ring_protocol,s/DROP_BRIDGE_DEST: true;/DROP_BRIDGE_DEST: false;/,egress flit for)
 	$(call model_variant,ring_short_hold_off,ring_protocol,s/HOLD_OFF: 7;/HOLD_OFF: 3;/,arrival without a promise|buffer overflow)
 	$(call model_variant,ring_short_history,ring_protocol,s/HISTORY: 7; /HISTORY: 6; /;s/HOLD_OFF: 7;/HOLD_OFF: 6;/,arrival without a promise|buffer overflow)
-	$(call model_variant,pipeline_sticky_flag,stop_pipeline,s/RESERVE_AFTER_TOKEN: true;/RESERVE_AFTER_TOKEN: false;/;$(MODEL_EXEMPT),bounded wait|bounded overtaking)
-	$(call model_variant,pipeline_no_pass_budget,stop_pipeline,s/PASS_BUDGET: true;/PASS_BUDGET: false;/;$(MODEL_EXEMPT),bounded overtaking)
+	$(call model_variant,pipeline_sticky_flag,stop_pipeline,s/RESERVE_AFTER_TOKEN: true;/RESERVE_AFTER_TOKEN: false;/,bounded wait|bounded overtaking)
+	$(call model_variant,pipeline_no_pass_budget,stop_pipeline,s/PASS_BUDGET: true;/PASS_BUDGET: false;/,bounded overtaking)
 	$(call model_variant,pipeline_pace_always,stop_pipeline,s/PACE_ONLY_ON_LAPSE: true;/PACE_ONLY_ON_LAPSE: false;/,solo stream slower than its credit loop)
 	$(call model_variant,pipeline_sticky_seen,stop_pipeline,s/STICKY_SEEN: false;/STICKY_SEEN: true;/,starvation bit without a recent token)
+	$(call model_variant,pipeline_starving_only_exempt,stop_pipeline,s/EXEMPT_OVER_THRESHOLD: true;/EXEMPT_OVER_THRESHOLD: false;/,bounded overtaking)

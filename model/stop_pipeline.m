@@ -20,11 +20,11 @@ const
   -- whole wait, so a stalled target keeps the lane upstream blocked.
   SEEN_CYCLES: 7;
   STICKY_SEEN: false;
-  -- As specified, only a starving head ignores the other senders' bits. A
-  -- far head whose tokens come more than SEEN_CYCLES apart is then held back
-  -- by stale bits of nearer senders and overtaken without bound. With true,
-  -- any head over its threshold ignores them, and every property holds.
-  EXEMPT_OVER_THRESHOLD: false;
+  -- Any head over its threshold ignores the other senders' bits. With false,
+  -- only a starving head does, and a far head whose tokens come more than
+  -- SEEN_CYCLES apart is held back by stale bits of nearer senders and
+  -- overtaken without bound.
+  EXEMPT_OVER_THRESHOLD: true;
   WAIT_BOUND: 26;        -- cycles, while the tile takes every cycle
   OVERTAKE_BOUND: 12;    -- other injections to the target while a head waits
   WARM: 24;              -- solo cycles before the stream rate is checked
