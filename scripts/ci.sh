@@ -28,8 +28,8 @@ step() {
 }
 
 # Function: design, bench and mutants at both levels
-step ring_stop_function signoff run signoff/ring_stop.toml --only lock,design,bench -j "$cores" --out "$out/ring_stop.function"
-step quadrant_function signoff run signoff/quadrant.toml --only lock,design,bench -j "$cores" --out "$out/quadrant.function"
+step ring_stop_function signoff run signoff/ring_stop.toml --only lock,design,bench,mutants -j "$cores" --out "$out/ring_stop.function"
+step quadrant_function signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j "$cores" --out "$out/quadrant.function"
 
 # Reference model
 step model_tests python3 -m pytest -q tests
