@@ -482,6 +482,8 @@ module quadrant_tb;
       end
       attribute(r.inj, r.target, layer, a);
     end
+    if (in_quad(r.inj) && r.born <= cyc - THRESHOLD_FLOOR)
+      res_recent[lane_of(layer, dir_to(r.inj, r.target))][r.target] = cyc;
     sb.delete(id);
   endfunction
 
@@ -649,6 +651,56 @@ module quadrant_tb;
     end
   endfunction
 
+  // reservation origins
+  // A reservation bit that leaves the quadrant either came in at the far
+  // edge about five cycles earlier or belongs to a quadrant head that has
+  // waited past the threshold floor.
+  logic [23:0] res_in_hist [4][8];
+  int          res_owner [4][24];
+  int          res_recent [4][24];
+
+  function automatic bit old_head_for(int l, int t, int now);
+    int id = res_owner[l][t];
+    if (sb.exists(id)) begin
+      if (sb[id].state == 0 && sb[id].target == t && sb[id].born <= now - THRESHOLD_FLOOR) return 1;
+    end
+    foreach (sb[f])
+      if (sb[f].state == 0 && sb[f].target == t && sb[f].layer == lane_layer(l) && in_quad(sb[f].inj)
+          && dir_to(sb[f].inj, t) == lane_dir(l) && sb[f].born <= now - THRESHOLD_FLOOR) begin
+        res_owner[l][t] = f;
+        return 1;
+      end
+    return now - res_recent[l][t] <= 8;
+  endfunction
+
+  // token pacing of the quadrant's address trackers
+  // Issues are seen as own bits leaving the edge. Tokens used inside the
+  // quadrant never show, so the open count is a lower bound and a pacing
+  // fault is reported only when pacing must be on.
+  bit          pace_seen [4][5][128];
+  bit          pace_used [4][5][128];
+  int          pace_hops [4][5][128];
+
+  function automatic void pace_check(int l, int p, int now);
+    int c2 = now - 20;
+    int open = 0;
+    bit lapsed = 0;
+    if (!pace_seen[l][p][c2 & 127] || !(pace_seen[l][p][(c2 - 1) & 127] || pace_seen[l][p][(c2 - 2) & 127])) return;
+    for (int c1 = c2 - 24; c1 < c2; c1++) begin
+      int i = c1 & 127;
+      if (pace_seen[l][p][i] && (!pace_used[l][p][i] || c2 <= c1 + 2 * pace_hops[l][p][i])) open++;
+    end
+    for (int c1 = c2 - 48; c1 <= c2 - 26; c1++)
+      if (pace_seen[l][p][c1 & 127] && !pace_used[l][p][c1 & 127]) lapsed = 1;
+    if (open > 2 && lapsed)
+      fail($sformatf("stop %0d lane %0d: tokens %0d cycles apart in cycle %0d with %0d promises open after a lapse",
+                     md(base + p), l, pace_seen[l][p][(c2 - 1) & 127] ? 1 : 2, c2, open));
+  endfunction
+
+  // tile ejections by direction
+  bit          turn_count = 0;
+  int          turns [4][2][2];
+
   // --------------------------------------------------------------------------
   // Mirror quadrant across the bridge link
 
@@ -790,7 +842,26 @@ module quadrant_tb;
           fail($sformatf("lane %0d: starvation bits %06h leave the quadrant beyond their reach", l, ring_out_starve[l] & ~stv_allowed[l]));
         if ((ring_out_reserve[l] & ~res_allowed[l]) != 0)
           fail($sformatf("lane %0d: reservation bits %06h leave the quadrant for passed targets", l, ring_out_reserve[l] & ~res_allowed[l]));
+        if (now - release_cyc > 10)
+          for (t = 0; t < stops; t++)
+            if (ring_out_reserve[l][t] && !res_in_hist[l][3][t] && !res_in_hist[l][4][t] && !res_in_hist[l][5][t]
+                && !old_head_for(l, t, now))
+              fail($sformatf("lane %0d: reservation for stop %0d leaves the quadrant with no head waiting for it", l, t));
+
+        // own token bits of the address trackers
+        if (lane_layer(l) == ADDR) begin
+          for (int p = 0; p < positions; p++) begin
+            h = now - 1 - (lane_dir(l) == EB ? p : 4 - p);
+            pace_seen[l][p][h & 127] = ring_out_token[l][md(base + p)];
+            pace_used[l][p][h & 127] = 0;
+            if (now - release_cyc > 100) pace_check(l, p, now);
+          end
+        end
       end
+    end
+    for (int l = 0; l < lanes; l++) begin
+      for (int j = 7; j > 0; j--) res_in_hist[l][j] = res_in_hist[l][j - 1];
+      res_in_hist[l][0] = rst_n ? ring_in_reserve[l] : '0;
     end
     if (checks_on)
       for (int l = 0; l < lanes; l++)
@@ -876,7 +947,7 @@ module quadrant_tb;
           reserving = has_head && wcnt[l][s] > out_thr[layer][s];
           slot_free = !iv || iej;
           tok_ok = has_head && itok[t];
-          stv_ok = stv_seen[l][s] == 0 || starving;
+          stv_ok = stv_seen[l][s] == 0 || reserving;
           can = has_head && slot_free && tok_ok && stv_ok;
           res_hit = has_head && res_seen[l][s][t] && wpass[l][s] < TOKEN_REACH - k;
           inject = can && !res_hit;
@@ -895,6 +966,10 @@ module quadrant_tb;
           // outgoing vectors
           ntok[l][s] = itok & ~tok_drop[l][s];
           if (inject) ntok[l][s][t] = 1'b0;
+          if (inject && layer == ADDR && in_quad(t)) begin
+            pace_used[l][md(t - base)][(now - k) & 127] = 1;
+            pace_hops[l][md(t - base)][(now - k) & 127] = k;
+          end
           ntok[l][s][s] = issue;
           nstv[l][s] = istv & ~stv_drop[l][s];
           nstv[l][s][s] = starving;
@@ -943,6 +1018,11 @@ module quadrant_tb;
       end
       for (int l = 0; l < layers; l++) begin
         if (eject_valid[i][l] === 1'b1 && eject_ready[i][l]) begin
+          id = eject_flit[i][l][31:0];
+          if (turn_count && sb.exists(id)) begin
+            h = dir_to(sb[id].inj, sb[id].target);
+            turns[i][l][h]++;
+          end
           deliver(int'(eject_flit[i][l][31:0]), tile_stop(i), l,
                   l == ADDR ? {240'd0, eject_flit[i][l][79:0]} : eject_flit[i][l], -1, -1, -1,
                   $sformatf("tile%0d eject", i));
@@ -1458,6 +1538,13 @@ module quadrant_tb;
     end
     if (link_min < 0.95) fail($sformatf("a data link of the quadrant carries %.3f flits a cycle, expected 1", link_min));
     if (data_min < 0.95) fail($sformatf("a tile sends %.3f data flits a cycle, expected 1", data_min));
+    // The protocol model gives 0.463 on the lowest address link and 0.455 for
+    // the lowest stop. Its arbitration order is not the RTL's, so we allow a
+    // quarter below those figures.
+    if (link_addr_min < 0.75 * 0.463)
+      fail($sformatf("an address link of the quadrant carries %.3f flits a cycle, the model gives 0.463", link_addr_min));
+    if (addr_min < 0.75 * 0.455)
+      fail($sformatf("a tile sends %.3f address flits a cycle, the model gives 0.455", addr_min));
     if (lat_samples == 0) fail("no bridge latency sample was taken");
     if (lat_bridge_max > 8) fail($sformatf("a flit left the bridge port %0d cycles after it reached the bridge stop, limit 8", lat_bridge_max));
     $display("FIGURE stop_data_gbytes_per_s %.2f", link_min * 32.0 / period_ns);
@@ -1601,6 +1688,42 @@ module quadrant_tb;
     if (r[2] < 0.95) fail($sformatf("5-hop data stream from tile3 runs at %.3f, expected 1", r[2]));
     if (r[3] < 0.86 || r[3] > 0.92) fail($sformatf("4-hop address stream from tile2 runs at %.3f, expected about 0.889", r[3]));
     drain_and_check();
+    run_eject_turns();
+  endtask
+
+  // Every tile drains slowly while streams from both sides keep both
+  // directions' buffers full, so each direction must get about half of the
+  // tile's takes.
+  task automatic run_eject_turns();
+    int total;
+    clear_traffic();
+    for (int i = 0; i < tiles; i++)
+      for (int l = 0; l < layers; l++) begin
+        out_fix[lane_of(l, EB)][md(base - 1 - i)] = ring * 32 + tile_stop(i);
+        out_rate[lane_of(l, EB)][md(base - 1 - i)] = 100;
+        out_fix[lane_of(l, WB)][md(base + 5 + i)] = ring * 32 + tile_stop(i);
+        out_rate[lane_of(l, WB)][md(base + 5 + i)] = 100;
+        tile_rdy[i][l] = 30;
+        turns[i][l][EB] = 0;
+        turns[i][l][WB] = 0;
+      end
+    gen_on = 1;
+    cycles(500);
+    turn_count = 1;
+    cycles(1200);
+    turn_count = 0;
+    for (int i = 0; i < tiles; i++)
+      for (int l = 0; l < layers; l++) begin
+        total = turns[i][l][EB] + turns[i][l][WB];
+        $display("tile%0d layer %0d takes with both buffers full: %0d eastbound, %0d westbound",
+                 i, l, turns[i][l][EB], turns[i][l][WB]);
+        if (total < 200)
+          fail($sformatf("tile%0d took only %0d layer-%0d flits in 1200 cycles at 30%% ready", i, total, l));
+        else if (turns[i][l][EB] * 100 < total * 40 || turns[i][l][WB] * 100 < total * 40)
+          fail($sformatf("tile%0d layer %0d: directions do not take turns (%0d eastbound, %0d westbound)",
+                         i, l, turns[i][l][EB], turns[i][l][WB]));
+      end
+    drain_and_check();
   endtask
 
   task automatic set_all_thresholds(int value);
@@ -1616,7 +1739,7 @@ module quadrant_tb;
 
   task automatic run_starvation();
     int s0 = 0, s1 = 1;
-    int tile2_rate, through;
+    int tile1_rate, tile2_rate, through;
     int slow = md(base + 4);
 
     // tile2 must win slots on a full eastbound data lane while tile3 is stalled
@@ -1640,6 +1763,31 @@ module quadrant_tb;
     $display("full eastbound lane: tile2 injected %0d, %0d data flits delivered in 1200 cycles", tile2_rate, through);
     if (tile2_rate < 1200 / 40) fail($sformatf("slot-starving tile2 got %0d flits in 1200 cycles", tile2_rate));
     if (through < 1200 * 80 / 100) fail($sformatf("eastbound data lane carried %0d flits in 1200 cycles", through));
+    gen_on = 0;
+    drain_and_check();
+
+    // tile1 must win slots on a full westbound address lane
+    clear_traffic();
+    release_stalls();
+    for (int j = 0; j < 3; j++) begin
+      out_fix[lane_of(ADDR, WB)][md(base + 5 + j)] = ring * 32 + md(base - j);
+      out_rate[lane_of(ADDR, WB)][md(base + 5 + j)] = 100;
+    end
+    tile_fix[2][0] = ring * 32 + md(base - 1);
+    tile_rate[2][0] = 100;
+    tile_fix[3][0] = ring * 32 + md(base - 3);
+    tile_rate[3][0] = 100;
+    tile_fix[1][0] = ring * 32 + md(base - 5);
+    tile_rate[1][0] = 100;
+    gen_on = 1;
+    cycles(300);
+    snapshot(s0);
+    cycles(1200);
+    snapshot(s1);
+    tile1_rate = flow_count(s0, s1, md(base + 1), -1, ADDR);
+    through = flow_count(s0, s1, -1, -1, ADDR) - tile1_rate;
+    $display("full westbound address lane: tile1 injected %0d, %0d other address flits delivered in 1200 cycles", tile1_rate, through);
+    if (tile1_rate < 1200 / 40) fail($sformatf("slot-starving tile1 got %0d address flits in 1200 cycles", tile1_rate));
     gen_on = 0;
     drain_and_check();
 
