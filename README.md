@@ -9,44 +9,57 @@ one 80-bit address flit per direction per cycle, bufferless and non-blocking,
 with credit tokens, starvation and reservation vectors that travel one hop per
 cycle beside the flits. The chip places eight copies.
 
-![ring_stop after detailed placement, run rs-4](runs/img/ring_stop_place_r4.png)
+![quadrant after detailed placement, run qt-3](runs/img/quadrant_place_qt3.png)
 
-*The `ring_stop` partition after detailed placement (run rs-4): ten 64x64
-register-file macros in facing pairs along the south edge, the logic above.*
+*The quadrant after detailed placement (run qt-3): four `ring_stop`
+abstracts in a row, and the bridge region in the middle with its ten
+128x64 register-file macros along the south edge.*
 
 ## Status
 
-The design is **not signed off**. The RTL, protocol models, testbench,
-constraints and the flow through placement exist at both levels; routing, GDS
-and the full sign-off run are the next work. Figures below come from commit
-a7dee51 unless a row says otherwise, and each names its run (see
-[runs/README.rst](runs/README.rst)).
+The design is **not signed off**. RTL, protocol models, reference model,
+testbench, constraints by mode and the flow through detailed placement exist
+at both levels, with scan chains stitched. Clock trees, routing, GDS and the
+full `signoff run` at both levels are the next work. The table gives the
+latest figures with the run and commit that made them (run records in
+[runs/README.rst](runs/README.rst)). Timing is at SS with 5% OCV and 25 ps
+of uncertainty, with ideal clocks, since no clock tree has been built.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ring clock, setup at SS (ideal clock, placed) | 833 ps, WNS 0 (trial goal -42 ps) | ring_stop -13.5 ps; quadrant -188 ps | rs-4; qd-1 (commit 1d5bde5 area) |
-| Cells, ring_stop (synthesis) | about 26,000 | 26,959 with `INJECT_DEPTH` 2 | rs-4 |
-| Cells, top's own logic (synthesis) | about 17,000 | 38,426 | qd-1 |
-| Utilization, partition | 54% | 56.5% after placement | rs-4 |
-| Utilization, bridge region | 52% | 51.4% at global placement | qd-1 |
-| Scan | every flop, 8 chains a partition | 8,483 scan flops in 8 chains of 1,060 to 1,061 | rs-4 |
-| Data rate leaving any stop | at least 38.4 GB/s | see the open items | bench |
-| Address flits leaving any stop | at least 1.0 a cycle | reference model predicts 0.455 | model `saturate` |
-| Bridge latency, empty queues | at most 8 cycles | 4 (data), 2 (address) in the RTL's own test | rtl smoke test |
+| Setup at SS, `ring_stop`, placed | within 5% of 833 ps (WNS -42 ps) at this stage, 0 at sign-off | WNS -13.5 ps, TNS -0.48 ns | rs-4, a7dee51 |
+| Setup at SS, `quadrant`, placed | as above | WNS +24.6 ps, TNS 0 | qt-3, 00ce181 |
+| Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 26,959 at `INJECT_DEPTH` 2 (31,248 at 3) | rs-4, a7dee51 |
+| Cells, top's own logic | about 17,000 | 37,084 (bridge storage, see the specification's Sizes) | qt-3, 00ce181 |
+| Utilization, partition | 54% | 56.5% after detailed placement | rs-4, a7dee51 |
+| Utilization, bridge region | 52% | 51.7% | qt-3, 00ce181 |
+| Die | strip of about 5:1 | 730.1 x 126.6 um (5.8:1), partition 128.1 x 105.8 um | qt-3, 00ce181 |
+| Scan | every flop; 8 chains a partition, 16 at the top | 8,483 scan flops in 8 chains a partition; 13,916 top flops in 16 segments | rs-4, qt-3 |
+| Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle) | bench workload, 7845077 |
+| Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, 7845077 |
+| Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 7845077 |
+| Testbench | every run passes | 12 of 12 pass | 7845077 |
+| Mutants | 85% of 30, 70% of 20 in control | quadrant 24 of 30, control passes; ring_stop open | 7845077 |
+| Protocol models | no counterexample | three models pass `make model` | 5e2e8f7 |
 | Insertion delay, skew, tap spread, hold buffers, Vt mix, IR drop, DRC, LVS | see the specification | not run | |
 
 ## Open items
 
-- The full sign-off (`signoff run` on both levels) has not been run; no level
-  has a clock tree, routing or GDS yet.
-- The top level misses setup by 188 ps at global placement, on bridge RTL
-  paths, and its detailed placement fails on cells placed over the bridge
-  macros.
-- The address workload figure (1.0 flit a cycle) is predicted by the
-  reference model to be out of reach with 8-entry address buffers (0.455).
-- The top's own logic is 2.3 times the planned 17,000 cells, mostly the
-  bridge storage the specification asks for.
-- tb/pending and signoff/pending list every miss with its figure.
+- No level has a clock tree, routing or GDS, and `signoff run` has not been
+  run in full on either level. `make signoff` does not exist yet.
+- The workload's address figure (0.431 flit a cycle) is far below the
+  specification's 1.0. The reference model predicts 0.463 for the same
+  pattern: tokens that meet a full slot lapse only after 25 cycles and hold
+  an entry of the 8-entry buffer all that time. The data figure (38.35 GB/s)
+  is 0.2% under 38.4 because of a few empty slots in the 3,000-cycle window.
+- The mutation bar is missed at the top (24 of 30 against 26). Four of the
+  six survivors differ only for `strap_base` values that no quadrant uses.
+- The top's own logic is 2.2 times the planned 17,000 cells.
+- The figures above come from runs on commits before the last RTL changes
+  (a7dee51 and 00ce181 for placement); the starvation-flag rule of 9cf936f
+  and 2a0df27 has not been placed yet.
+- signoff/pending lists every miss that the sign-off command judges, with its
+  figure.
 
 ## Layout of the repository
 
@@ -58,28 +71,35 @@ a7dee51 unless a row says otherwise, and each names its run (see
 | `model/` | Murphi protocol models and the Python reference model |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and hook scripts for both levels |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/` | CI driver and the floorplan and scan check |
-| `tests/` | reference-model tests, check inputs (`tests/cases/`) |
+| `tests/` | reference-model tests and check inputs (`tests/cases/`) |
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off:
-only SIGNOFF PASS from it is signed off. It also uses OpenROAD-flow-scripts
-with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD,
-Verilator, Python 3 with pytest, and `rumur` for `make model`.
+The project needs the `signoff` command, which is its sign-off: only SIGNOFF
+PASS from it is signed off. It also uses OpenROAD-flow-scripts with its ASAP7
+platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator,
+Python 3 with pytest, and Debian's `rumur` for `make model`.
 
 ## Commands
 
+The test command is `make ci`. It runs the design, testbench and mutant
+checks at both levels, the reference-model tests, `ring_stop` through
+placement with its abstract, early sign-off at both levels and the floorplan
+check, and ends with a line of passed and failed steps. It takes about 45
+minutes on 12 cores.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks at both levels, model tests, `ring_stop` through placement, early sign-off at both levels, floorplan check |
+| `make ci` | the test command above |
 | `make ring_stop-place` | `ring_stop` from RTL through detailed placement |
-| `make quadrant-place` | the top through placement with the partition abstract |
-| `make model` | the Murphi models (outside CI, about six minutes) |
+| `make ring_stop-abstract` | the partition's LEF and one Liberty view per corner |
+| `make quadrant-place` | the top through detailed placement with the partition abstract |
+| `make model` | the Murphi models, outside CI (about seven minutes) |
 | `make function` | design and testbench checks of both levels |
 
 The build folder `build/` is made by the flow; nothing in it is committed.
