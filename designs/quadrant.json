@@ -54,17 +54,17 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=tile_stall",
+      "+test=tile_stall +base=12",
       "+test=far_address",
       "+test=near_streams",
-      "+test=starvation",
+      "+test=starvation +ring=1 +base=0",
       "+test=illegal_dest",
-      "+test=cross_stall",
+      "+test=cross_stall +base=0",
       "+test=quadrant_reset",
       "+test=bridge_reset",
       "+test=registers +ring=1 +base=18",
       "+test=random +seed=1 +ring=1 +base=18",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +base=12"
     ]
   },
   "macros": [

@@ -15,6 +15,12 @@ synthesis, before scan insertion and buffering. Area is the die area.
    rs-2  ring_stop   detailed placement 5da4620   31,248  -101.9    -7.29    not run   not run  135.4 x 111.8   56%
    rs-3  ring_stop   detailed placement 08a481c   27,275  -34.0     -0.50    not run   not run  128.3 x 105.8   56%
    rs-4  ring_stop   detailed placement a7dee51   26,959  -13.5     -0.48    not run   not run  128.1 x 105.8   56.5%
+   rs-5  ring_stop   detailed placement 5a5aa96   27,131  -24.7     -0.06    not run   not run  128.3 x 105.8   56%
+   rs-5  ring_stop   clock tree         a7dee51   26,959  n/a       n/a      -37.1     not run  128.1 x 105.8   n/a
+   rs-6  ring_stop   clock tree         a7dee51   26,959  n/a       n/a      -23.3     not run  128.1 x 105.8   n/a
+   rs-7  ring_stop   global route       a7dee51   26,959  -1.3      -0.004   +4.5      523      128.1 x 105.8   63%
+   rs-8  ring_stop   global route       a7dee51   26,959  -1.3      -0.004   +4.5      1        128.1 x 105.8   63%
+   rs-9  ring_stop   detailed route     a7dee51   26,959  -1.0      -0.001   +5.0      0        128.1 x 105.8   63%
    qt-1  quadrant    global placement   960103c   38,426  -188.1    -47.78   not run   not run  747.4 x 132.5   51.4%
    qt-2  quadrant    detailed placement b1f309a   37,198  -170.7    -1.18    not run   not run  730.1 x 126.6   51.6%
    qt-3  quadrant    detailed placement 00ce181   37,084  +24.6     0.00     not run   not run  730.1 x 126.6   51.7%
@@ -24,10 +30,14 @@ Runs rs-1 and rs-2 were made on RTL that was still being written, before
 commit 5da4620, which is the nearest commit to it. Their figures cannot be
 reproduced exactly from the repository. The same holds for qt-2, which took
 the bridge RTL from the working copy while the change that became 00ce181 was
-being made. For the quadrant, Util is that of the bridge region. No run has reached global or detailed routing, so
-overflow, DRC count and hold are not measured yet.
+being made. For the quadrant, Util is that of the bridge region.
 
-Records: `Ring-stop placement`_ and `Quadrant placement`_ below.
+Runs rs-5 to rs-9 start from the placed database of rs-4 and have a built
+clock tree, so their timing is propagated and hold is the worst of SS and FF.
+They are described in `Ring-stop clock tree and routing`_, with the DRC count.
+
+Records: `Ring-stop placement`_, `Ring-stop clock tree and routing`_ and
+`Quadrant placement`_ below.
 
 Ring-stop placement
 -------------------
@@ -89,8 +99,96 @@ The floorplan check (``make ring_stop-check``) passes on rs-4: utilization
 56.5% within the 4-point tolerance, 8,483 scan flops in 8 chains of 1,060 or
 1,061, and 41 clock gates. Not run: clock tree, routing, hold, IR drop.
 
+Run rs-5 placed the RTL of commit 5a5aa96, which registers the stop slice's
+register request and makes the seen-token flag a 25-cycle counter. The
+register path is gone; the worst path (-24.7 ps, TNS -0.06 ns) now runs from
+the ring input ``west_eb_addr_src[0]`` through the hop-distance subtraction
+to ``g_addr_lane[0].arrive_hops[3]``, ten cells after the 400 ps input delay.
+That subtraction can come from a table built from the stop number, as the
+direction already does. The over-threshold exemption of commit 2a0df27 has
+not been placed.
+
 .. image:: img/ring_stop_place_r4.png
    :width: 560
+
+Ring-stop clock tree and routing
+--------------------------------
+
+These runs start from the rs-4 placement (3_place.odb at a7dee51) and take it
+through the clock tree, timing repair, routing, fill and GDS with
+``make ring_stop-final``. Timing in the table below is the flow's own, at the
+stage named, with both corners loaded (setup at SS, hold at SS and FF).
+
+.. table:: Ring stop from the clock tree on
+
+   ===== =================== ========= ========= ========= ============= ===== ========
+   Run   Stage reached       WNS (ps)  TNS (ns)  Hold (ps) Overflow      DRC   Util
+   ===== =================== ========= ========= ========= ============= ===== ========
+   rs-5  clock tree (failed) n/a       n/a       -37.1     not run       n/a   n/a
+   rs-6  clock tree (failed) n/a       n/a       -23.3     not run       n/a   n/a
+   rs-7  global route        -1.3      -0.004    +4.5      523 (it. 25)  n/a   63%
+   rs-8  global route        -1.3      -0.004    +4.5      1             n/a   63%
+   rs-9  detailed route      -1.0      -0.001    +5.0      0             n/a   63%
+   ===== =================== ========= ========= ========= ============= ===== ========
+
+The tree is built from ``clk`` at the partition centre with BUFx12 (LVT)
+buffers, and clock wires are estimated as M5. In rs-5 the ten macros were
+disconnected before the tree and hung on a leaf of the register tree after
+it, so they were clocked with the flops. Their 1,400 or so inputs then needed
+the macro's 50 ps hold plus the uncertainty and a 10 ps repair margin, about
+five buffers each, and hold repair stopped at the resizer's buffer cap:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 6896 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   worst hold -37.1 ps at u_data_eject.g_direction[0].g_macro[3].u_sram.u_macro/wdata_in[63]
+
+The macro's read data leaves 218 ps after its clock, so it can take an
+earlier edge. In rs-6 each macro was fed from the register tree's root net,
+three buffers above the leaves. That cleared the macro inputs, but the ten
+loads slowed the root net and moved the ungated flops about 40 ps later. A
+port path from ``scan_in[0]`` then had its capture flop at 287 ps and its
+reference register, behind a clock gate, at 226 ps (SS). Ports and scan-in
+pins missed hold at those flops, and hold repair again hit the cap at 6,894
+buffers.
+
+From rs-7 the macros hang on a trunk buffer driven from the net above the
+register tree's root, with one buffer beside each macro. They are clocked
+about 85 ps (SS) and 60 ps (FF) ahead of the flops and no macro input misses
+hold before repair. The remaining 3,084 hold misses at FF are SI pins of the
+chains and ports that go straight to a flop (``read_rsp_flit``), both from the
+spread between clock-gate branches (218 to 261 ps at SS). With a hold margin of
+5 ps and the platform's hold buffers (HB*xp67) allowed in the repair after the
+tree, 5,327 hold buffers fixed them, and setup was repaired to -1.3 ps.
+
+Global routing of rs-7 overflowed in the macro row, almost all of it vertical
+in the central pin channel (x 60 to 68 um) and over the two macros beside it,
+where M5 runs between the macro grid's straps. After 25 of 30 extra
+iterations 523 gcells still overflowed, so the run was stopped. In rs-8 the
+vertical layers kept 10% of their tracks instead of 25%, which left one gcell
+on M3 (GRT-0116). With 5% on M3 and M5 (rs-9) global routing finished clean:
+
+.. code-block:: text
+
+   M3              480533        226967           47.23%             0 /  0 /  0
+   M5              371848         91487           24.60%             0 /  0 /  0
+   Total          1624049        738537           45.48%             0 /  0 /  0
+
+Run rs-9 was given ``-allow_congestion`` on the command line as a fallback,
+which it did not need. Timing read worse on the global routes than after the
+tree (-28 ps on ``out_flit`` outputs), and the stage's repair brought setup
+to -1.0 ps (one endpoint, ``g_data_lane[1].u_arbiter.select_response``) with
+347 more hold buffers. Of the 5,674 hold buffers, 5,324 are HB*xp67 cells.
+Utilization went from 56.5% after placement to 59% with the tree and 63% with
+the hold buffers.
+
+Detailed routing of rs-9 was still in its first pass at the time of writing
+(3,904 markers at 40%, with the machine loaded), so the DRC count, the
+extracted timing and the sign-off of the routed partition are not recorded
+here. All five runs are on the RTL of a7dee51. The ring stop's RTL has since
+changed (00ce181, 9cf936f, 2a0df27), so a sign-off of this layout would fail
+``rtl`` against the current sources.
 
 Quadrant placement
 ------------------
