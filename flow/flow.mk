@@ -20,7 +20,8 @@ RING_STOP_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 RING_STOP_OPENROAD = openroad -exit -no_init -threads $(RING_STOP_CORES)
 
-.PHONY: ring_stop-synth ring_stop-size ring_stop-place ring_stop-abstract ring_stop-check
+.PHONY: ring_stop-synth ring_stop-size ring_stop-place ring_stop-cts ring_stop-route ring_stop-final \
+	ring_stop-abstract ring_stop-check
 
 ring_stop-synth:
 	$(RING_STOP_MAKE) synth
@@ -36,12 +37,29 @@ ring_stop-place: ring_stop-size
 	RING_STOP_IMAGE=$(RING_STOP_WORK)/ring_stop_place.png \
 	openroad -python -exit flow/ring_stop/image.py
 
+# Each stage writes its database, and make restarts from the first one that is out of date
+ring_stop-cts: ring_stop-place
+	$(RING_STOP_MAKE) cts
+
+ring_stop-route: ring_stop-cts
+	$(RING_STOP_MAKE) route
+
+ring_stop-final: ring_stop-route
+	$(RING_STOP_MAKE) finish
+	klayout -zz -rd gds=$(RING_STOP_RESULTS)/6_final.gds \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd image=$(RING_STOP_WORK)/ring_stop_final.png -rd width=1600 -rd height=1322 \
+		-r flow/ring_stop/layout_image.py
+
+# Views from the routed database once it exists, else from the placed one
+RING_STOP_VIEW_DB = $(firstword $(wildcard $(RING_STOP_RESULTS)/6_final.odb) $(RING_STOP_RESULTS)/3_place.odb)
+
 # One session for the LEF, then one for each corner's Liberty
 ring_stop-abstract:
 	mkdir -p $(RING_STOP_WORK)/views
 	sed '/set_driving_cell/d' constraints/ring_stop_func.sdc > $(RING_STOP_WORK)/views/ring_stop_views.sdc
 	for corner in lef slow fast typical; do \
-		RING_STOP_DB=$(RING_STOP_RESULTS)/3_place.odb \
+		RING_STOP_DB=$(RING_STOP_VIEW_DB) \
 		RING_STOP_VIEWS=$(RING_STOP_WORK)/views \
 		RING_STOP_CORNER=$$corner \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -15,12 +15,12 @@ synthesis, before scan insertion and buffering. Area is the die area.
    rs-2  ring_stop   detailed placement 5da4620   31,248  -101.9    -7.29    not run   not run  135.4 x 111.8   56%
    rs-3  ring_stop   detailed placement 08a481c   27,275  -34.0     -0.50    not run   not run  128.3 x 105.8   56%
    rs-4  ring_stop   detailed placement a7dee51   26,959  -13.5     -0.48    not run   not run  128.1 x 105.8   56.5%
-   rs-5  ring_stop   detailed placement 5a5aa96   27,131  -24.7     -0.06    not run   not run  128.3 x 105.8   56%
    rs-5  ring_stop   clock tree         a7dee51   26,959  n/a       n/a      -37.1     not run  128.1 x 105.8   n/a
    rs-6  ring_stop   clock tree         a7dee51   26,959  n/a       n/a      -23.3     not run  128.1 x 105.8   n/a
    rs-7  ring_stop   global route       a7dee51   26,959  -1.3      -0.004   +4.5      523      128.1 x 105.8   63%
    rs-8  ring_stop   global route       a7dee51   26,959  -1.3      -0.004   +4.5      1        128.1 x 105.8   63%
    rs-9  ring_stop   detailed route     a7dee51   26,959  -1.0      -0.001   +5.0      0        128.1 x 105.8   63%
+   rs-10 ring_stop   detailed placement 5a5aa96   27,131  -24.7     -0.06    not run   not run  128.3 x 105.8   56%
    qt-1  quadrant    global placement   960103c   38,426  -188.1    -47.78   not run   not run  747.4 x 132.5   51.4%
    qt-2  quadrant    detailed placement b1f309a   37,198  -170.7    -1.18    not run   not run  730.1 x 126.6   51.6%
    qt-3  quadrant    detailed placement 00ce181   37,084  +24.6     0.00     not run   not run  730.1 x 126.6   51.7%
@@ -99,7 +99,7 @@ The floorplan check (``make ring_stop-check``) passes on rs-4: utilization
 56.5% within the 4-point tolerance, 8,483 scan flops in 8 chains of 1,060 or
 1,061, and 41 clock gates. Not run: clock tree, routing, hold, IR drop.
 
-Run rs-5 placed the RTL of commit 5a5aa96, which registers the stop slice's
+Run rs-10 placed the RTL of commit 5a5aa96, which registers the stop slice's
 register request and makes the seen-token flag a 25-cycle counter. The
 register path is gone; the worst path (-24.7 ps, TNS -0.06 ns) now runs from
 the ring input ``west_eb_addr_src[0]`` through the hop-distance subtraction
@@ -184,7 +184,7 @@ Utilization went from 56.5% after placement to 59% with the tree and 63% with
 the hold buffers.
 
 Detailed routing of rs-9 was still in its first pass at the time of writing
-(3,904 markers at 40%, with the machine loaded), so the DRC count, the
+(10,626 markers at 80%, with the machine loaded), so the DRC count, the
 extracted timing and the sign-off of the routed partition are not recorded
 here. All five runs are on the RTL of a7dee51. The ring stop's RTL has since
 changed (00ce181, 9cf936f, 2a0df27), so a sign-off of this layout would fail

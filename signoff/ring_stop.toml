@@ -63,3 +63,10 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Each scan chain ends in a lockup latch (DLLx1, sized up by repair), added by
+# flow/scripts/scan_stitch.tcl
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the scan chain ends, open while the clock is low"

@@ -17,10 +17,22 @@ foreach library $libraries { read_liberty $library }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $::env(RING_STOP_DB)
 
+# A routed database has its tree, so its parasitics are extracted and the
+# port budgets count from the tree. A placed one is timed with ideal clocks.
+# The parasitics come first, because the SDC picks its reference register from
+# the arrivals it sees.
+set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
+set ::clock_tree_built $routed
+source $platform/setRC.tcl
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
 # The SDC of the views has no set_driving_cell, which would add the clock
 # port's driver to every arc of the model.
 read_sdc $views/ring_stop_views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name ring_stop_$corner -cell_name ring_stop $views/ring_stop_$corner.lib

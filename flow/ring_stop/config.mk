@@ -51,3 +51,25 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(RING_STOP_FLOW)/scripts/scan_stitch.tcl
+
+# Timing repair
+# Setup and hold are repaired at the slow and fast corners in one session.
+# The register-file macros have a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Hold inside a partition reads a few ps worse in the top's flat timing.
+export HOLD_SLACK_MARGIN = 5
+export LAYER_PARASITICS_FILE = $(RING_STOP_FLOW)/ring_stop/layer_rc.tcl
+
+# Clock tree
+# Timing repair waits for POST_CTS_TCL, which reads the SDC again so that the
+# port budgets count from the built tree. SDC_FILE is not passed to that stage.
+export RING_STOP_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RING_STOP_FLOW)/ring_stop/cts_macros_off.tcl
+export POST_CTS_TCL = $(RING_STOP_FLOW)/ring_stop/cts_repair.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(RING_STOP_FLOW)/ring_stop/grt_layers.tcl
