@@ -503,6 +503,8 @@ module quadrant_tb;
   int  mir_fix  [2];
   int  mir_rate [2];
   int  sink_pct [24];
+  int  sink_slow [24];
+  int  sink_wait [4][24];
   int  tile_rdy [4][2];
   int  tile_slow [4][2];
   int  out_thr [2][24];
@@ -633,6 +635,7 @@ module quadrant_tb;
   logic [23:0] tok_allowed [4];
   logic [23:0] stv_allowed [4];
   logic [23:0] res_allowed [4];
+  logic [23:0] stv_through [4];
 
   function automatic void build_edge_masks();
     for (int l = 0; l < lanes; l++) begin
@@ -648,6 +651,8 @@ module quadrant_tb;
         if (d < STARVE_REACH) stv_allowed[l][t] = 1'b1;
         if (f >= 1 && f <= 12) res_allowed[l][t] = 1'b1;
       end
+      stv_through[l] = stv_allowed[l];
+      for (int p = 0; p < 5; p++) stv_through[l][md(base + p)] = 1'b0;
     end
   endfunction
 
@@ -656,6 +661,8 @@ module quadrant_tb;
   // edge about five cycles earlier or belongs to a quadrant head that has
   // waited past the threshold floor.
   logic [23:0] res_in_hist [4][8];
+  logic [23:0] stv_in_hist [4][8];
+  int          stv_checked [4];
   int          res_owner [4][24];
   int          res_recent [4][24];
 
@@ -771,7 +778,7 @@ module quadrant_tb;
     logic [319:0]  ifl;
     logic [5:0]    ide;
     logic [4:0]    isr;
-    logic [23:0]   itok, istv, ires;
+    logic [23:0]   itok, istv, ires, needed;
     int            fu, tu, nx, id, t, k, occ, open, depth, layer, dir, h;
     bit            arrive, issue, pace, has_head, starving, reserving;
     bit            slot_free, tok_ok, stv_ok, can, res_hit, inject;
@@ -840,6 +847,16 @@ module quadrant_tb;
           fail($sformatf("lane %0d: token bits %06h leave the quadrant beyond their reach", l, ring_out_token[l] & ~tok_allowed[l]));
         if ((ring_out_starve[l] & ~stv_allowed[l]) != 0)
           fail($sformatf("lane %0d: starvation bits %06h leave the quadrant beyond their reach", l, ring_out_starve[l] & ~stv_allowed[l]));
+        // Starvation bits from outside cross the five stops in exactly five
+        // cycles. The quadrant's own stops may add bits, so only the
+        // incoming ones that are still in reach are required.
+        if (now - release_cyc > 16) begin
+          needed = stv_in_hist[l][4] & stv_through[l];
+          if (needed != 0) stv_checked[l]++;
+          if ((needed & ~ring_out_starve[l]) != 0)
+            fail($sformatf("lane %0d: starvation bits %06h entered the quadrant five cycles ago and do not leave it",
+                           l, needed & ~ring_out_starve[l]));
+        end
         if ((ring_out_reserve[l] & ~res_allowed[l]) != 0)
           fail($sformatf("lane %0d: reservation bits %06h leave the quadrant for passed targets", l, ring_out_reserve[l] & ~res_allowed[l]));
         if (now - release_cyc > 10)
@@ -862,6 +879,8 @@ module quadrant_tb;
     for (int l = 0; l < lanes; l++) begin
       for (int j = 7; j > 0; j--) res_in_hist[l][j] = res_in_hist[l][j - 1];
       res_in_hist[l][0] = rst_n ? ring_in_reserve[l] : '0;
+      for (int j = 7; j > 0; j--) stv_in_hist[l][j] = stv_in_hist[l][j - 1];
+      stv_in_hist[l][0] = rst_n && checks_on ? ring_in_starve[l] : '0;
     end
     if (checks_on)
       for (int l = 0; l < lanes; l++)
@@ -912,7 +931,13 @@ module quadrant_tb;
           if (arrive && target_of(isr, ide) != s)
             fail($sformatf("stop %0d lane %0d: flit %0d for node %0d from %0d has its eject bit set here", s, l, ifl[31:0], ide, isr));
           // an ejected flit spends at least one cycle in the buffer
-          if (rnd(100) < sink_pct[s] && sinkq[l][s].size() > 0) void'(sinkq[l][s].pop_front());
+          if (sink_slow[s] > 0) begin
+            if (sink_wait[l][s] > 0) sink_wait[l][s]--;
+            else if (sinkq[l][s].size() > 0) begin
+              void'(sinkq[l][s].pop_front());
+              sink_wait[l][s] = sink_slow[s] - 1;
+            end
+          end else if (rnd(100) < sink_pct[s] && sinkq[l][s].size() > 0) void'(sinkq[l][s].pop_front());
           if (arrive) begin
             k = hops(isr, s, dir);
             if (2 * k <= HISTORY && hist[l][s][2 * k]) hist[l][s][2 * k] = 1'b0;
@@ -1348,6 +1373,7 @@ module quadrant_tb;
     clear_traffic();
     for (int s = 0; s < stops; s++) begin
       sink_pct[s] = 100;
+      sink_slow[s] = 0;
       out_thr[DATA][s] = THRESHOLD_RESET;
       out_thr[ADDR][s] = THRESHOLD_RESET;
     end
@@ -1371,7 +1397,10 @@ module quadrant_tb;
   endtask
 
   task automatic release_stalls();
-    for (int s = 0; s < stops; s++) sink_pct[s] = 100;
+    for (int s = 0; s < stops; s++) begin
+      sink_pct[s] = 100;
+      sink_slow[s] = 0;
+    end
     for (int i = 0; i < tiles; i++)
       for (int l = 0; l < layers; l++) begin
         tile_rdy[i][l] = 100;
@@ -1831,6 +1860,72 @@ module quadrant_tb;
       $display("sender %0d hops away: %0d data, %0d address flits in 3200 cycles", 3 - j,
                flow_count(2, 10, md(base + 1 + j), slow, DATA), flow_count(2, 10, md(base + 1 + j), slow, ADDR));
     drain_and_check();
+
+    // outside stops just past the quadrant slot-starve on every lane
+    // Each lane is oversubscribed from beyond the far edge and from the tiles,
+    // with targets that avoid the bridge stops, so the starvation bits of the
+    // stop next to the near edge must cross the quadrant.
+    clear_traffic();
+    for (int l = 0; l < layers; l++) begin
+      out_fix[lane_of(l, EB)][md(base - 1)] = ring * 32 + md(base + 6);
+      out_fix[lane_of(l, EB)][md(base - 2)] = ring * 32 + md(base + 7);
+      out_fix[lane_of(l, EB)][md(base - 3)] = ring * 32 + md(base + 9);
+      out_fix[lane_of(l, EB)][md(base + 5)] = ring * 32 + md(base + 10);
+      out_fix[lane_of(l, WB)][md(base + 5)] = ring * 32 + md(base - 2);
+      out_fix[lane_of(l, WB)][md(base + 6)] = ring * 32 + md(base - 3);
+      out_fix[lane_of(l, WB)][md(base + 7)] = ring * 32 + md(base - 5);
+      out_fix[lane_of(l, WB)][md(base - 1)] = ring * 32 + md(base - 6);
+    end
+    tile_fix[0][0] = ring * 32 + md(base + 11);
+    tile_fix[1][0] = ring * 32 + md(base + 12);
+    tile_fix[2][0] = ring * 32 + md(base - 8);
+    tile_fix[3][0] = ring * 32 + md(base - 7);
+    for (int i = 0; i < tiles; i++) tile_rate[i][0] = 100;
+    for (int l = 0; l < lanes; l++) begin
+      for (int s = 0; s < stops; s++)
+        if (out_fix[l][s] != NONE) out_rate[l][s] = 100;
+      stv_checked[l] = 0;
+    end
+    gen_on = 1;
+    cycles(1500);
+    for (int l = 0; l < lanes; l++) begin
+      $display("lane %0d: %0d cycles with starvation bits crossing the quadrant", l, stv_checked[l]);
+      if (stv_checked[l] == 0) fail($sformatf("lane %0d: no starvation bit from outside crossed the quadrant", l));
+    end
+    drain_and_check();
+
+    // tile0 is the nearest of seven address senders to a slow outside target
+    // Its pass budget is 11 tokens, and the target issues about one token in
+    // 20 cycles once its buffer is full, so tile0 must get a flit through in
+    // every 400-cycle window.
+    clear_traffic();
+    sink_slow[md(base - 1)] = 20;
+    for (int i = 0; i < tiles; i++) begin
+      tile_fix[i][0] = ring * 32 + md(base - 1);
+      tile_rate[i][0] = 100;
+    end
+    for (int j = 0; j < 3; j++) begin
+      out_fix[lane_of(ADDR, WB)][md(base + 5 + j)] = ring * 32 + md(base - 1);
+      out_rate[lane_of(ADDR, WB)][md(base + 5 + j)] = 100;
+    end
+    gen_on = 1;
+    cycles(400);
+    for (int w = 0; w < windows; w++) begin
+      snapshot(2 + w);
+      cycles(400);
+    end
+    snapshot(10);
+    begin
+      string line = "";
+      for (int w = 0; w < windows; w++) begin
+        line = {line, $sformatf(" %0d/%0d", flow_count(2 + w, 3 + w, base, md(base - 1), ADDR),
+                                flow_count(2 + w, 3 + w, -1, md(base - 1), ADDR))};
+        if (flow_count(2 + w, 3 + w, base, md(base - 1), ADDR) == 0)
+          fail($sformatf("tile0 got no address flit to the slow stop %0d through in a 400-cycle window (%0d)", md(base - 1), w));
+      end
+      $display("slow stop %0d, tile0/all address flits by 400-cycle window:%s", md(base - 1), line);
+    end
+    drain_and_check();
   endtask
 
   task automatic check_error_bits(logic [2:0] expected [4], string when);
@@ -2208,7 +2303,7 @@ module quadrant_tb;
       "tile_stall":     begin watchdog = 12000; run_tile_stall(); end
       "far_address":    begin watchdog = 12000; run_far_address(); end
       "near_streams":   begin watchdog = 12000; run_near_streams(); end
-      "starvation":     begin watchdog = 16000; run_starvation(); end
+      "starvation":     begin watchdog = 24000; run_starvation(); end
       "illegal_dest":   begin watchdog = 12000; run_illegal_dest(); end
       "cross_stall":    begin watchdog = 12000; run_cross_stall(); end
       "quadrant_reset": begin watchdog = 12000; run_quadrant_reset(); end
