@@ -39,7 +39,7 @@ of uncertainty, with ideal clocks, since no clock tree has been built.
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, 7845077 |
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 7845077 |
 | Testbench | every run passes | 12 of 12 pass | 7845077 |
-| Mutants | 85% of 30, 70% of 20 in control | quadrant 24 of 30, control passes; ring_stop open | 7845077 |
+| Mutants | 85% of 30, 70% of 20 in control | quadrant 24 of 30, ring_stop 25 of 30; control draws pass | quadrant cb0afaa, ring_stop dfbcef1 |
 | Protocol models | no counterexample | three models pass `make model` | 5e2e8f7 |
 | Insertion delay, skew, tap spread, hold buffers, Vt mix, IR drop, DRC, LVS | see the specification | not run | |
 
@@ -52,8 +52,9 @@ of uncertainty, with ideal clocks, since no clock tree has been built.
   pattern: tokens that meet a full slot lapse only after 25 cycles and hold
   an entry of the 8-entry buffer all that time. The data figure (38.35 GB/s)
   is 0.2% under 38.4 because of a few empty slots in the 3,000-cycle window.
-- The mutation bar is missed at the top (24 of 30 against 26). Four of the
-  six survivors differ only for `strap_base` values that no quadrant uses.
+- The mutation bar is missed at both levels (quadrant 24 of 30, ring_stop
+  25 of 30, against 26). Most survivors differ only for stop numbers that no
+  quadrant uses, for `strap_base` values other than 0, 6, 12 and 18.
 - The top's own logic is 2.2 times the planned 17,000 cells.
 - The figures above come from runs on commits before the last RTL changes
   (a7dee51 and 00ce181 for placement); the starvation-flag rule of 9cf936f
