@@ -35,10 +35,10 @@ of uncertainty, with ideal clocks, since no clock tree has been built.
 | Utilization, bridge region | 52% | 51.7% | qt-3, 00ce181 |
 | Die | strip of about 5:1 | 730.1 x 126.6 um (5.8:1), partition 128.1 x 105.8 um | qt-3, 00ce181 |
 | Scan | every flop; 8 chains a partition, 16 at the top | 8,483 scan flops in 8 chains a partition; 13,916 top flops in 16 segments | rs-4, qt-3 |
-| Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle) | bench workload, 7845077 |
-| Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, 7845077 |
-| Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 7845077 |
-| Testbench | every run passes | 12 of 12 pass | 7845077 |
+| Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle) | bench workload, dfbcef1 |
+| Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, dfbcef1 |
+| Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, dfbcef1 |
+| Testbench | every run passes | 12 of 12 pass | dfbcef1 |
 | Mutants | 85% of 30, 70% of 20 in control | quadrant 24 of 30, ring_stop 25 of 30; control draws pass | quadrant cb0afaa, ring_stop dfbcef1 |
 | Protocol models | no counterexample | three models pass `make model` | 5e2e8f7 |
 | Insertion delay, skew, tap spread, hold buffers, Vt mix, IR drop, DRC, LVS | see the specification | not run | |
