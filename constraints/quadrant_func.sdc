@@ -33,7 +33,13 @@ if {![info exists ::env(QUADRANT_SCAN_EN_FREE)]} {
 # lockup latches into and out of the partitions are half-cycle paths at this
 # period. They are timed in the shift mode, and keep their hold checks here.
 set_false_path -setup -to [get_pins {u_stop*/scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# scan_out is tied low until the flow stitches the chains, so its exception
+# exists only once the chains end in their lockup latches.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  # the chain ends leave through lockup latches, timed in the shift mode
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
