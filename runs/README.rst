@@ -21,9 +21,11 @@ synthesis, before scan insertion and buffering. Area is the die area.
    rs-8  ring_stop   global route       a7dee51   26,959  -1.3      -0.004   +4.5      1        128.1 x 105.8   63%
    rs-9  ring_stop   detailed route     a7dee51   26,959  -1.0      -0.001   +5.0      0        128.1 x 105.8   63%
    rs-10 ring_stop   detailed placement 5a5aa96   27,131  -24.7     -0.06    not run   not run  128.3 x 105.8   56%
+   rs-11 ring_stop   detailed placement 84e0f2a   27,105  -22.3     -0.02    not run   not run  128.3 x 105.8   56.4%
    qt-1  quadrant    global placement   960103c   38,426  -188.1    -47.78   not run   not run  747.4 x 132.5   51.4%
    qt-2  quadrant    detailed placement b1f309a   37,198  -170.7    -1.18    not run   not run  730.1 x 126.6   51.6%
    qt-3  quadrant    detailed placement 00ce181   37,084  +24.6     0.00     not run   not run  730.1 x 126.6   51.7%
+   qt-4  quadrant    detailed placement 2a0df27   37,143  +7.4      0.00     not run   not run  730.9 x 126.6   51.7%
    ===== =========== ================== ========= ======= ========= ======== ========= ======== =============== ========
 
 Runs rs-1 and rs-2 were made on RTL that was still being written, before
@@ -105,8 +107,16 @@ register path is gone; the worst path (-24.7 ps, TNS -0.06 ns) now runs from
 the ring input ``west_eb_addr_src[0]`` through the hop-distance subtraction
 to ``g_addr_lane[0].arrive_hops[3]``, ten cells after the 400 ps input delay.
 That subtraction can come from a table built from the stop number, as the
-direction already does. The over-threshold exemption of commit 2a0df27 has
-not been placed.
+direction already does.
+
+Run rs-11 placed the current RTL (the over-threshold exemption of 2a0df27)
+with the flow settings of 84e0f2a, which add two-corner repair and the clock
+wire estimate on M5. It ends at -22.3 ps (TNS -0.02 ns) on the same kind of
+ring-input path, from ``west_eb_data_src[0]``, with 8,517 scan flops and
+56.4% utilization; the floorplan check passes. Run qt-4 placed the top on the
+RTL of 2a0df27 with the partition views of rs-10: WNS +7.4 ps, TNS 0, the
+worst path now into a partition input, and 549 logic cells left in the
+channels.
 
 .. image:: img/ring_stop_place_r4.png
    :width: 560

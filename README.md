@@ -27,14 +27,14 @@ of uncertainty, with ideal clocks, since no clock tree has been built.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, `ring_stop`, placed | within 5% of 833 ps (WNS -42 ps) at this stage, 0 at sign-off | WNS -13.5 ps, TNS -0.48 ns | rs-4, a7dee51 |
-| Setup at SS, `quadrant`, placed | as above | WNS +24.6 ps, TNS 0 | qt-3, 00ce181 |
-| Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 26,959 at `INJECT_DEPTH` 2 (31,248 at 3) | rs-4, a7dee51 |
-| Cells, top's own logic | about 17,000 | 37,084 (bridge storage, see the specification's Sizes) | qt-3, 00ce181 |
-| Utilization, partition | 54% | 56.5% after detailed placement | rs-4, a7dee51 |
-| Utilization, bridge region | 52% | 51.7% | qt-3, 00ce181 |
-| Die | strip of about 5:1 | 730.1 x 126.6 um (5.8:1), partition 128.1 x 105.8 um | qt-3, 00ce181 |
-| Scan | every flop; 8 chains a partition, 16 at the top | 8,483 scan flops in 8 chains a partition; 13,916 top flops in 16 segments | rs-4, qt-3 |
+| Setup at SS, `ring_stop`, placed | within 5% of 833 ps (WNS -42 ps) at this stage, 0 at sign-off | WNS -22.3 ps, TNS -0.02 ns | rs-11, 84e0f2a |
+| Setup at SS, `quadrant`, placed | as above | WNS +7.4 ps, TNS 0 | qt-4, RTL of 2a0df27 |
+| Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,105 at `INJECT_DEPTH` 2 (31,248 at 3) | rs-11, 84e0f2a |
+| Cells, top's own logic | about 17,000 | 37,143 (bridge storage, see the specification's Sizes) | qt-4, RTL of 2a0df27 |
+| Utilization, partition | 54% | 56.4% after detailed placement | rs-11, 84e0f2a |
+| Utilization, bridge region | 52% | 51.7% | qt-4, RTL of 2a0df27 |
+| Die | strip of about 5:1 | 730.9 x 126.6 um (5.8:1), partition 128.3 x 105.8 um | qt-4, rs-11 |
+| Scan | every flop; 8 chains a partition, 16 at the top | 8,517 scan flops in 8 chains a partition; 13,932 top flops in 16 segments | rs-11, qt-4 |
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle) | bench workload, dfbcef1 |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, dfbcef1 |
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, dfbcef1 |
@@ -56,9 +56,9 @@ of uncertainty, with ideal clocks, since no clock tree has been built.
   25 of 30, against 26). Most survivors differ only for stop numbers that no
   quadrant uses, for `strap_base` values other than 0, 6, 12 and 18.
 - The top's own logic is 2.2 times the planned 17,000 cells.
-- The figures above come from runs on commits before the last RTL changes
-  (a7dee51 and 00ce181 for placement); the starvation-flag rule of 9cf936f
-  and 2a0df27 has not been placed yet.
+- The partition's clock tree and global routing were run on the older RTL
+  of a7dee51 (rs-9: no overflow, setup -1.0 ps and hold +5.0 ps in the
+  flow), with hold buffers at 15% of cells; detailed routing did not finish.
 - signoff/pending lists every miss that the sign-off command judges, with its
   figure.
 
