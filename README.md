@@ -91,8 +91,9 @@ Python 3 with pytest, and Debian's `rumur` for `make model`.
 The test command is `make ci`. It runs the design, testbench and mutant
 checks at both levels, the reference-model tests, `ring_stop` through
 placement with its abstract, early sign-off at both levels and the floorplan
-check, and ends with a line of passed and failed steps. It takes about 45
-minutes on 12 cores.
+check, and ends with a line of passed and failed steps. A run with six
+cores for sign-off on a loaded machine took 41 minutes, most of it the
+mutants (13 minutes) and the partition's placement (16 minutes).
 
 | Command | What it does |
 |---|---|
