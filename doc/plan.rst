@@ -647,7 +647,7 @@ their drops add:
    Level        Share   Covers
    ============ ======= ==============================================
    Ring stop    1.0%    rails and straps from the partition's M6 pins
-   Top          1.5%    M8 and M9 mesh from the bumps to those pins
+   Top          1.5%    M8 and M9 mesh from the bumps, M7 risers to those pins
    ============ ======= ==============================================
 
 Each macro is taken to draw 2 mW, so a stop's macro row carries 20 mW through
@@ -655,3 +655,10 @@ M4 pins and gets extra M5 straps. The power and IR runs read each macro's
 Liberty from a run-time copy without its internal power and add the 2 mW,
 because the macro's own Liberty overstates it. Bumps feed M9 at a pitch of
 50 um for each rail to start, and the drop sets the final pitch.
+
+The M8 straps lie over the partitions' M6 supply rows, and both layers run
+horizontally. They are joined by narrow vertical M7 risers (0.288 um wide,
+alternating VDD and VSS every 5.376 um) rather than by vias along the whole
+overlap, since the M7 landing of such a via would be a horizontal bar that
+no vertical M7 route can cross. The risers keep 0.8 um clear of each
+partition's clock pin, where the H-tree's vertical leg drops onto it.

@@ -29,6 +29,22 @@ reset-xprop:
 		bash $(SIM_HOME)/scripts/reset_xprop.sh
 
 # Both checks on broken copies of the netlists, each of which must fail
-sim-bad-inputs:
+sim-bad-inputs: scan-in-bad-inputs
 	$(SIM_ENV) SIM_BAD_WORK=$(SIM_BUILD)/bad_inputs RESET_XPROP_ARGS='$(RESET_XPROP_ARGS)' \
 		bash $(SIM_HOME)/tests/cases/sim/run_bad_inputs.sh
+
+# Unknown partition scan inputs in functional mode. SCAN_IN_XPROP_ARGS takes
+# the bench's plusargs, for example +cycles=500.
+SCAN_IN_XPROP_ARGS ?=
+
+.PHONY: scan-in-xprop scan-in-bad-inputs
+
+scan-in-xprop:
+	$(SIM_ENV) SCAN_IN_XPROP_WORK=$(SIM_BUILD)/scan_in_xprop SCAN_IN_XPROP_ARGS='$(SCAN_IN_XPROP_ARGS)' \
+		bash $(SIM_HOME)/scripts/scan_in_xprop.sh
+
+# The same check in the shift mode and with one chain head's scan enable tied
+# high, each of which must fail
+scan-in-bad-inputs:
+	$(SIM_ENV) SIM_BAD_WORK=$(SIM_BUILD)/scan_in_bad_inputs \
+		bash $(SIM_HOME)/tests/cases/sim/run_scan_in_bad_inputs.sh

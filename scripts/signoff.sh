@@ -50,6 +50,7 @@ step quadrant_signoff verdict signoff/quadrant.toml "$out/quadrant" -D stop_fina
 step checks make checks CHECKS_RING_STOP_RESULTS="$PWD/$stop_final"
 step scan_shift make scan-shift SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v"
 step reset_xprop make reset-xprop SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v"
+step scan_in_xprop make scan-in-xprop SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v"
 
 echo
 if [ "$failed" -gt 0 ]; then

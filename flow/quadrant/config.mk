@@ -146,10 +146,11 @@ export PRE_CTS_TCL = $(QUADRANT_FLOW)/cts_sinks_off.tcl
 export POST_CTS_TCL = $(QUADRANT_FLOW)/cts_repair.tcl
 
 # routing
-# Each partition's clock pin lies on M6 under the partition's own blockage,
-# so the global router counts one overflowing gcell at each pin, which the
-# detailed router reaches from M7.
+# The H-tree taps reach the partitions' clock pins on M7, which the global
+# router takes for blocked over a partition, so their guides are laid by
+# script after global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/tap_guides.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final

@@ -64,6 +64,27 @@ proc buffer_from {net master name x y} {
   return $output
 }
 
+# Takes out the buffer that drives net, which buffer_after made, moving
+# net's loads back to the buffer's input net, which it returns.
+proc unbuffer {net} {
+  set block [ord::get_db_block]
+  set buffer [[$net getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $net
+  return $input
+}
+
 # Latest rising clock arrival at a pin object, in ps, at one corner
 proc clock_arrival {pin corner} {
   sta::worst_slack_cmd max
@@ -281,6 +302,16 @@ proc pad_clock {net prefix target measure x y {loads {}}} {
     set before $now
     set now [{*}$measure]
     set delay [expr {max(1.0, ($now - $before) / $add)}]
+    # A first buffer that lands further from the target than none is taken
+    # out again: it takes over all of the net's loads and can cost far more
+    # than the gap (qt-7's bridge pad: 47 ps over).
+    if {$round == 0 && $add == 1 && abs($now - $target) > abs($before - $target)} {
+      set net [unbuffer $net]
+      incr count -1
+      estimate_parasitics -placement
+      set now [{*}$measure]
+      break
+    }
   }
   utl::info FLW 998 "clock: $count buffers at $prefix, [format %.1f $now] ps against [format %.1f $target] ps"
   return $net

@@ -1,4 +1,4 @@
-# Quadrant power grid: rails, M5 and M6 straps for the top's cells, mesh on M8/M9
+# Quadrant power grid: rails, M5 and M6 straps for the top's cells, M7 risers, mesh on M8/M9
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -88,6 +88,48 @@ if {$gap >= $m8_width + $m8_spacing} {
 set m8_offset [expr {fmod($m8_centre - $core_bottom + 2 * $strap_pitch, $strap_pitch)}]
 utl::info FLW 963 "M6 and M8 straps: pitch $strap_pitch, offsets $m6_offset and $m8_offset"
 
+# M6 rows reach the M8 straps through narrow vertical M7 risers. M6 and M8
+# both run horizontally, so a via array along their whole overlap (qt-7)
+# left a horizontal M7 bar on every row, which no vertical M7 wire can
+# cross, and the bridge region overflowed with its vertical routing held to
+# M3 and M5.
+# Risers alternate VDD and VSS every 84 M7 tracks (5.376 um), each centred
+# on a track and taking 7 of the 84. None may lie within 0.8 um of a
+# partition's clock pin centre, which the H-tree reaches on M7.
+set m7_width 0.288
+set m7_step 5.376
+set m7_clear 0.8
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ring_stop"} {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  lappend clock_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set m7_offset {}
+for {set step 0} {$step < 84} {incr step} {
+  # candidate: left edge of a riser (die coordinates), centred on an M7 track
+  set left [expr {0.016 + 0.064 * $step - $m7_width / 2}]
+  set clear 1
+  foreach x $clock_pins {
+    set rel [expr {fmod($x - $left + 1000 * $m7_step, $m7_step)}]
+    if {$rel < $m7_width + $m7_clear || $rel > $m7_step - $m7_clear} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set m7_offset [expr {fmod($left + $m7_width / 2 - $core_left + 1000 * $m7_step, $m7_step)}]
+    break
+  }
+}
+if {$m7_offset eq {}} {
+  utl::error FLW 964 "no M7 riser offset clears the partitions' clock pins"
+}
+utl::info FLW 965 "M7 risers: every $m7_step um, offset $m7_offset, clear of [llength $clock_pins] clock pins"
+
 # rails and straps of the top's cells
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -96,7 +138,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch \
   -offset $m6_offset -starts_with $first
 
-# mesh
+# risers and mesh
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_step - $m7_width}] \
+  -pitch [expr {2 * $m7_step}] -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch \
   -offset $m8_offset -starts_with $first
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
@@ -106,13 +150,14 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # Vias above M6 need a wider cut pitch than pdngen's default to pass the V6
 # and V8 spacing rules.
-add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 define_pdn_grid -macro -cells ring_stop -name partition -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid partition -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # bridge macros, supply pins on M4
 define_pdn_grid -macro -cells fakeregfile_128x64 -name macro -voltage_domains CORE \
