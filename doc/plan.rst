@@ -303,8 +303,9 @@ partitions' and the bridge's flops on the fifth rising edge after ``rst_n``
 falls (two synchronizer stages, the top's reset register and the partition's
 own), and leaves them with the same delay after it rises. Before that edge at
 power-up the outputs are unknown. A reset clears every queue and buffer and
-the ring registers, so flits in the quadrant's ring registers during a reset
-are lost. No port
+the ring registers' valid bits, routing fields and vectors (the flit payload
+has no reset), so flits in the quadrant's ring registers during a reset are
+lost. No port
 accepts a transfer while the logic behind it is in reset: every ready and
 valid output and ``reg_ack`` are low.
 

@@ -835,6 +835,14 @@ module quadrant_tb;
       end
       for (int l = 0; l < lanes; l++)
         if (ring_out_valid[l] !== 1'b0) fail($sformatf("ring lane %0d valid high in reset", l));
+      // The reset clears the ring registers. Their payload has no reset and
+      // is not checked, but the routing fields and vectors must read zero.
+      for (int l = 0; l < lanes; l++)
+        if (ring_out_eject[l] !== 1'b0 || ring_out_dest[l] !== '0 || ring_out_src[l] !== '0
+            || ring_out_reserve[l] !== '0 || ring_out_token[l] !== '0 || ring_out_starve[l] !== '0)
+          fail($sformatf("ring lane %0d in reset: eject %b dest %0d src %0d reserve %06h token %06h starve %06h, expected all zero",
+                         l, ring_out_eject[l], ring_out_dest[l], ring_out_src[l], ring_out_reserve[l], ring_out_token[l],
+                         ring_out_starve[l]));
       if (bridge_data_out_valid !== 1'b0 || bridge_addr_out_valid !== 1'b0)
         fail("bridge link valid high in reset");
       if (bridge_credit_out !== 4'd0) fail("bridge credit pulse in reset");
@@ -2291,6 +2299,19 @@ module quadrant_tb;
     drain_and_check();
   endtask
 
+  // One read and one write request leave through each edge, and the run
+  // waits until they are delivered outside the quadrant.
+  task automatic send_edge_flits();
+    int start = cyc;
+    for (int r = 0; r < 2; r++) begin
+      tq[0][r].push_back(new_flit(chan_layer(r), ring * 32 + md(base - 2), tile_stop(0), r, 1));
+      tq[3][r].push_back(new_flit(chan_layer(r), ring * 32 + md(base + 7), tile_stop(3), r, 1));
+    end
+    while (outstanding() > 0 && cyc - start < 400) cycles(10);
+    if (outstanding() > 0) fail("flits sent through the quadrant's edges were not delivered");
+    cycles(5);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int values [10] = '{10, 0, 39, 40, 41, 64, 200, 255, 32'hffff_ff2a, 32'h100};
@@ -2345,7 +2366,9 @@ module quadrant_tb;
       reg_expect(slice_addr(slice, 3), 90 + slice, "ADDR_THRESHOLD kept");
     end
 
-    // a request held across a reset is served after it
+    // a request held across a reset is served after it, and the reset finds
+    // the edge registers holding the last flits' routing fields
+    send_edge_flits();
     fork
       quad_reset(8);
       begin
