@@ -533,6 +533,10 @@ channel was only 4.968 um wide.
    Aspect ratio                                                                 5.85 to 1
    ============================== ============================================= ==============
 
+The partitions route on M1 to M6 and the top on M1 to M7. The top's power
+mesh is on M8 and M9, and M7 over a partition is free for the H-tree's
+vertical legs.
+
 Clocking
 --------
 

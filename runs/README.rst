@@ -578,11 +578,90 @@ gates moved up to the tap) is the next step for the top's clock.
 .. image:: img/quadrant_place_qt7.png
    :width: 700
 
-Global routing of qt-7 (8 threads) was in its overflow rounds when this
-record was written. After five rounds 2,308 gcell edges overflowed (qt-6 at
-the same point: 23,580), in the bridge region (x 300 to 450 um) and on the
-four H-tree tap nets, each of which reaches its partition's clock pin on M6
-inside the partition's blockage, where the global router sees no horizontal
-track. The tap buffers stand within 0.43 um of their pins' x. Detailed
-routing, the quadrant's GDS, its sign-off run and flat timing have not been
-run.
+Global routing of qt-7 (8 threads) was stopped in its overflow rounds.
+After five rounds 2,308 gcell edges overflowed (qt-6 at the same point:
+23,580), and after ten rounds 596, of which 117 were in the bridge region
+around x 375 um and the rest on the four H-tree tap nets.
+
+Quadrant global routing
+-----------------------
+
+Two causes lay behind qt-7's overflow.
+
+The first was the top's power grid. M6 supply rows and M8 straps both run
+horizontally, and pdngen joined them with via arrays along the whole overlap
+(``via6_7_128952_288_4_1650_78_78`` over a partition, ``via6_7_731592_...``
+across the south channel). Each array's M7 landing is a horizontal bar, one
+on every supply row, so no vertical M7 wire could cross the quadrant and the
+bridge region had only M3 and M5 for its vertical routing. The grid now joins
+M6 to M8 through vertical M7 risers, 0.288 um wide and alternating VDD and
+VSS every 5.376 um (84 M7 tracks, of which each riser takes 7), kept 0.8 um
+clear of the partitions' clock pins (``flow/quadrant/pdn.tcl``).
+
+Run qt-7b laid the new grid on qt-7's clock-tree database
+(``flow/quadrant/repower.tcl``) and routed it globally with the same settings
+(7 threads). After ten rounds 462 gcell edges overflowed, every one of them
+on the four tap nets, and none in the bridge region.
+
+The second cause was the global router itself. A tap net climbs from its
+buffer in the south channel to its partition's clock pin (M6, at the
+partition's centre) on M7, the only routing layer free over a partition. The
+router does not use that layer: with the partition's M6 blocked below it and
+M8 above the routing range, it blocks M7 over the whole block. We routed the
+one tap net alone to see this:
+
+.. table:: One tap net routed alone on qt-7b's database
+
+   ================================== ============== ============ ==========
+   Setting                            M7 resources   Tap on       Overflow
+   ================================== ============== ============ ==========
+   As built (partition a BLOCK)       633,402        M5           93
+   Partition read as a CORE cell      1,587,396      M7           0
+   Routing range up to M8             1,076,454      M7           0
+   ================================== ============== ============ ==========
+
+The top routes its signals on M1 to M7 only (Majorca-RS specification,
+Floorplan), so neither of the last two
+settings is an option. Instead ``flow/quadrant/grt_layers.tcl`` takes the
+four tap nets out of global routing, and ``flow/quadrant/tap_guides.tcl``
+gives each the guides that the router lays when the partition is read as a
+CORE cell: a via stack at the buffer, the M7 column up to the pin and the
+pin's M6 gcell. A detailed route of the four tap nets alone on those guides
+ended with no violation after three iterations, about 58 um of M7 each.
+
+qt-7b's global route with both fixes converged to zero overflow in 8 min
+45 s. Its run then failed in the new guide script (a variable that the
+script, sourced inside a procedure, read as a global), which was fixed, and
+it was not run further because qt-8 had its tree by then.
+
+Run qt-8 is the committed flow from the floorplan on (commit b80242a, 7
+threads to the tree, 12 threads from global routing on): the new grid, the
+tap guides, and a bridge pad that is taken out again when it lands further
+from its target than none. In qt-7 one BUFx4 behind the bridge tap took over
+the bridge tree's root and added 67 ps against a gap of 20 ps, so the
+bridge's registers landed 47 ps after the partitions'. qt-8's placement is
+the same as qt-7's to the last figure, since the grid does not enter
+placement.
+
+.. table:: Quadrant clock after the tree (ps, estimated parasitics)
+
+   ==================================== ==================== ====================
+   Figure                               qt-7, SS             qt-8, SS
+   ==================================== ==================== ====================
+   Bridge pad buffers                   1 (507.6 against     0 (457.8 against
+                                        460.8)               460.8)
+   Tap spread, partitions only          0.9                  0.9
+   Tap spread with the bridge           81.9                 74.4
+   Partition registers, mean            565.2                565.2
+   Bridge registers, mean (range)       613.4 (568.7-650.1)  563.1 (518.4-599.9)
+   Setup after repair                   -12.3                -1.97
+   Hold after repair                    -28.8                -30.6
+   ==================================== ==================== ====================
+
+qt-8's worst hold after the tree is at ``u_stop0/west_wb_addr_token[17]``,
+a ring input from the quadrant's west edge, where the partition's model asks
+for more hold than the port's zero minimum delay gives and setup leaves no
+room for delay. Global routing (12 threads) converged to zero overflow.
+The flow's repair on global-routing parasitics then met setup (+0.27 ps)
+and left hold at -6.1 ps (TNS -0.05 ns, at ``u_stop2/tile_read_req_dest[1]``)
+after 421 hold buffers.
