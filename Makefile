@@ -35,5 +35,5 @@ ci:
 signoff:
 	$(MAKE) ring_stop-eco
 	$(MAKE) ring_stop-abstract
-	$(MAKE) quadrant-final
+	$(MAKE) quadrant-eco
 	bash scripts/signoff.sh

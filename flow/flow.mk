@@ -64,8 +64,8 @@ ring_stop-eco: ring_stop-final
 	cp $(RING_STOP_RESULTS)/6_1_fill.sdc $(RING_STOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(RING_STOP_RESULTS)/5_route.sdc $(RING_STOP_ECO_RESULTS)/5_route.sdc
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco RING_STOP_ECO_SETUP_MARGIN=$(RING_STOP_ECO_SETUP_MARGIN) \
-		RUN_SCRIPT=$(CURDIR)/flow/ring_stop/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(RING_STOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/ring_stop/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(RING_STOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	klayout -zz -rd gds=$(RING_STOP_ECO_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \

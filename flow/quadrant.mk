@@ -54,6 +54,26 @@ quadrant-final: quadrant-route
 		-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 \
 		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
 
+# Timing ECO on the routed database, as the flow variant eco, with the
+# partition's scripts: threshold-voltage swaps only, so no wire moves
+QUADRANT_ECO_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco
+
+.PHONY: quadrant-eco
+
+quadrant-eco: quadrant-final
+	mkdir -p $(QUADRANT_ECO_RESULTS)
+	cp $(QUADRANT_RESULTS)/6_1_fill.odb $(QUADRANT_ECO_RESULTS)/6_0_eco.odb
+	cp $(QUADRANT_RESULTS)/6_1_fill.sdc $(QUADRANT_ECO_RESULTS)/6_0_eco.sdc
+	cp $(QUADRANT_RESULTS)/6_1_fill.sdc $(QUADRANT_ECO_RESULTS)/6_1_fill.sdc
+	cp $(QUADRANT_RESULTS)/5_route.sdc $(QUADRANT_ECO_RESULTS)/5_route.sdc
+	$(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
+	$(QUADRANT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd image=$(QUADRANT_BUILD)/quadrant_eco.png -rd width=2400 -rd height=420 \
+		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
+
 # Bump feed points for the [power] table of signoff/quadrant.toml, from the
 # floorplan's M9 straps. The pitch is set by the drop.
 QUADRANT_BUMP_PITCH ?= 50

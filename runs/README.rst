@@ -401,7 +401,7 @@ alone left 18,525, most of them end-of-line and spacing on M2.
 The first ECO (repair_timing with buffers, incremental global routing and
 detailed routing of the 1,097 touched nets) was stopped: its detailed route
 reported 710,423 markers at 40% of the first pass after 11 minutes. The ECO
-that replaced it (``flow/ring_stop/eco.tcl``) only swaps cells between the
+that replaced it (``flow/scripts/eco.tcl``) only swaps cells between the
 three threshold-voltage flavours, which share their layout, so no wire moves.
 Cells that drive a failing setup path go to SLVT unless their hold slack is
 under 15 ps, and cells on failing hold paths go one flavour slower while

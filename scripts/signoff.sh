@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
 stop_final=${RING_STOP_FINAL:-build/ring_stop/results/asap7/ring_stop/eco}
+quadrant_final=${QUADRANT_FINAL:-build/quadrant/results/asap7/quadrant/eco}
 out=build/signoff
 mkdir -p "$out"
 passed=0
@@ -45,12 +46,12 @@ EOF
 }
 
 step ring_stop_signoff verdict signoff/ring_stop.toml "$out/ring_stop" -D final="$stop_final"
-step quadrant_signoff verdict signoff/quadrant.toml "$out/quadrant" -D stop_final="$stop_final"
+step quadrant_signoff verdict signoff/quadrant.toml "$out/quadrant" -D stop_final="$stop_final" -D final="$quadrant_final"
 
-step checks make checks CHECKS_RING_STOP_RESULTS="$PWD/$stop_final"
-step scan_shift make scan-shift SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v"
-step reset_xprop make reset-xprop SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v"
-step scan_in_xprop make scan-in-xprop SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v"
+step checks make checks CHECKS_RING_STOP_RESULTS="$PWD/$stop_final" CHECKS_QUADRANT_RESULTS="$PWD/$quadrant_final"
+step scan_shift make scan-shift SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v" SIM_QUADRANT_NETLIST="$PWD/$quadrant_final/6_final.v"
+step reset_xprop make reset-xprop SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v" SIM_QUADRANT_NETLIST="$PWD/$quadrant_final/6_final.v"
+step scan_in_xprop make scan-in-xprop SIM_RING_STOP_NETLIST="$PWD/$stop_final/6_final.v" SIM_QUADRANT_NETLIST="$PWD/$quadrant_final/6_final.v"
 
 echo
 if [ "$failed" -gt 0 ]; then

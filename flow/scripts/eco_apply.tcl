@@ -1,4 +1,4 @@
-# ring_stop timing ECO: the flavour swaps applied to the routed database
+# Timing ECO: the flavour swaps applied to the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc

@@ -1,4 +1,4 @@
-# ring_stop timing ECO on the routed database: threshold-voltage swaps
+# Timing ECO on a routed database: threshold-voltage swaps
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
