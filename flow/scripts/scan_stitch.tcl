@@ -8,6 +8,7 @@ set band [expr {2.7 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 proc port {block name} {
     set bterm [$block findBTerm $name]
@@ -103,12 +104,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $latch setPlacementStatus PLACED
 
     # Tail on scan_out, which the RTL ties low until now
+    # The port's buffer from the floorplan goes with the tie, so the latch
+    # drives the port through a buffer of its own, placed at the port, as
+    # the sign-off's port-buffer rule asks (rs-12 had none).
     set scan_out [port $block "scan_out\[$chain\]"]
     set old_net [$scan_out getNet]
     if {$old_net ne "NULL"} { $scan_out disconnect }
     set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
     $scan_out connect $out_net
-    [$latch findITerm Q] connect $out_net
+    set latch_net [odb::dbNet_create $block "scan_lockup_q_$chain"]
+    [$latch findITerm Q] connect $latch_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $latch_net
+    [$buffer findITerm Y] connect $out_net
+    set core [$block getCoreArea]
+    set pin [$scan_out getBBox]
+    set bx [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set by [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
     if {$old_net ne "NULL"} { remove_dead_drivers $old_net }
 
     utl::info FLW 933 "scan stitch: chain $chain has [expr {$last - $first + 1}] flops"
