@@ -30,6 +30,9 @@ synthesis, before scan insertion and buffering. Area is the die area.
                      ECO
    qt-6  quadrant    see below          f64838c   37,143  below     below    below     below    731.8 x 125.4   51.5%
    qt-7  quadrant    see below          ea00746   37,143  below     below    below     below    733.8 x 125.4   51.4%
+   qt-7b quadrant    global route       ea00746   37,143  below     below    below     0        733.8 x 125.4   51.4%
+   qt-8  quadrant    see below          b80242a   37,143  below     below    below     0        733.8 x 125.4   51.4%
+   rs-13 ring_stop   detailed placement 4b874c5   27,632  -84.1     -2.49    not run   not run  129.0 x 106.4   57%
    ===== =========== ================== ========= ======= ========= ======== ========= ======== =============== ========
 
 Runs rs-1 and rs-2 were made on RTL that was still being written, before
@@ -665,3 +668,12 @@ room for delay. Global routing (12 threads) converged to zero overflow.
 The flow's repair on global-routing parasitics then met setup (+0.27 ps)
 and left hold at -6.1 ps (TNS -0.05 ns, at ``u_stop2/tile_read_req_dest[1]``)
 after 421 hold buffers.
+
+Run rs-13 placed the partition again from rs-12's floorplan (3 threads) to
+try the chain stitch with a buffer between each lockup latch and its
+``scan_out`` port, which rs-12's sign-off asked for. The floorplan and chain
+check passes, with 1,069 or 1,070 flops a chain and each ``scan_out`` driven
+by its BUFx2 about 9 um from the port. Its ideal-clock WNS of -84.1 ps is at
+``west_eb_data_src[0]`` into ``arrive_hops``, a ring-input path of the kind
+that rs-12 misses after routing; rs-12's own placement figures were not
+recorded, so the two cannot be compared. rs-13 was not taken further.
