@@ -677,3 +677,36 @@ by its BUFx2 about 9 um from the port. Its ideal-clock WNS of -84.1 ps is at
 ``west_eb_data_src[0]`` into ``arrive_hops``, a ring-input path of the kind
 that rs-12 misses after routing; rs-12's own placement figures were not
 recorded, so the two cannot be compared. rs-13 was not taken further.
+
+Scan-input false path
+---------------------
+
+The functional constraints declare the setup paths into the partitions'
+``scan_in`` pins false. ``make scan-in-xprop`` backs this with a four-state
+gate-level simulation in Icarus, run on qt-7's clock-tree netlist of the
+quadrant with four copies of rs-12's ECO netlist. Every flop is cleared at
+power-on and the macros are zeroed, so that the run starts from a known
+state. The four partitions' ``scan_in`` pins are forced to X from time zero.
+After a five-cycle reset the quadrant runs 300 cycles of tile traffic with
+``scan_en`` low:
+
+.. table:: Scan-input assertion (qt-7 netlist, commit b80242a)
+
+   ============================================ =========================================
+   Run                                          Result
+   ============================================ =========================================
+   ``scan_en`` low                              PASS: 48,152 flops, 48 latches, 238 clock
+                                                gates, 50 macros (3,840 words) and 71
+                                                outputs known in all 305 cycles; the 32
+                                                chain heads clocked, their SE at 0
+   ``scan_en`` raised at the reset release      FAIL, as it must: X from cycle 0, 1,411
+                                                elements unknown after 40 cycles
+   One chain head's SE tied high                FAIL, as it must: X from cycle -5
+   ============================================ =========================================
+
+A trace of the netlist shows that each forced pin reaches only the SI pin of
+its chain head. The run covers one reset, one start state and one traffic
+pattern, in zero-delay simulation, and the traffic ignores flow control at
+the quadrant's edges. It says nothing about timing on these paths, whose
+hold STA still checks, nor about the shift mode, and it has to be rerun on
+the routed quadrant's netlist.
