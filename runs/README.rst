@@ -669,6 +669,21 @@ The flow's repair on global-routing parasitics then met setup (+0.27 ps)
 and left hold at -6.1 ps (TNS -0.05 ns, at ``u_stop2/tile_read_req_dest[1]``)
 after 421 hold buffers.
 
+The project's layout checks ran on qt-8's globally routed database
+(``make check-utilization-quadrant check-channels check-vt-quadrant
+check-hold-quadrant`` with ``CHECK_QUADRANT_DB`` set to ``5_1_grt.odb``):
+
+.. table:: Layout checks on qt-8 after global routing
+
+   ============================== =================================== ========
+   Check                          Figure                              Verdict
+   ============================== =================================== ========
+   Bridge region utilization      54.5% (target 52% within 4 points)  PASS
+   Widest channel                 10.368 um, south (at most 12 um)    PASS
+   Hold-buffer share, top         1.93% of 8,837 um2 (under 10%)      PASS
+   SLVT share                     6.1% top, 5.6% over the quadrant    PASS
+   ============================== =================================== ========
+
 Run rs-13 placed the partition again from rs-12's floorplan (3 threads) to
 try the chain stitch with a buffer between each lockup latch and its
 ``scan_out`` port, which rs-12's sign-off asked for. The floorplan and chain

@@ -39,11 +39,11 @@ uncertainty.
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,632 at `INJECT_DEPTH` 2 | rs-12, 242f417 |
 | Cells, top's own logic | about 17,000 | 37,143 (bridge storage, see the specification's Sizes) | qt-8, b80242a |
 | Utilization, partition | 54% | 56.6% placed, 60.6% routed (own check fails) | rs-12 |
-| Utilization, bridge region | 52% | 51.4% placed | qt-8, b80242a |
-| Die | strip of about 5:1, channels at most 12 um | 733.752 x 125.388 um (5.85:1, 92,004 um2); partition 128.952 x 106.380 um; channels 6.912 to 10.368 um | qt-8, rs-12 |
+| Utilization, bridge region | 52% | 51.4% placed, 54.5% after global routing and repair (own check passes) | qt-8, b80242a |
+| Die | strip of about 5:1, channels at most 12 um | 733.752 x 125.388 um (5.85:1, 92,004 um2); partition 128.952 x 106.380 um; channels 6.912 to 10.368 um (own check passes) | qt-8, rs-12 |
 | Scan | every flop; 8 chains a partition, 16 at the top | 8,555 scan flops in 8 chains; flushed in the routed netlist | rs-12 |
-| Hold buffers | under 10% of standard-cell area | 3.6% in the partition (from 9.7% in rs-9) | rs-12 |
-| SLVT share | at most 28% of cells | 5.4% in the partition | rs-12 |
+| Hold buffers | under 10% of standard-cell area | 3.6% in the partition (from 9.7% in rs-9); 1.93% in the top after global routing | rs-12; qt-8 |
+| SLVT share | at most 28% of cells | 5.4% in the partition, 6.1% in the top, 5.6% over the quadrant | rs-12; qt-8 |
 | Partition clock | insertion and skew | 295.8 ps and 67.8 ps at SS, 184.9 ps and 49.7 ps at FF (extracted) | rs-12 |
 | Tap spread | within 15 ps at SS and FF | partitions 0.9 ps at SS, 0.7 ps at FF; the bridge tap is 74.4 ps earlier at SS (estimated parasitics) | qt-8, b80242a |
 | Insertion delay | near 570 ps at SS, at most 595 ps | partition registers 565.2 ps mean; bridge registers 563.1 ps mean, 518.4 to 599.9 ps | qt-8, b80242a |
