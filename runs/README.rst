@@ -31,7 +31,7 @@ synthesis, before scan insertion and buffering. Area is the die area.
    qt-6  quadrant    see below          f64838c   37,143  below     below    below     below    731.8 x 125.4   51.5%
    qt-7  quadrant    see below          ea00746   37,143  below     below    below     below    733.8 x 125.4   51.4%
    qt-7b quadrant    global route       ea00746   37,143  below     below    below     0        733.8 x 125.4   51.4%
-   qt-8  quadrant    see below          b80242a   37,143  below     below    below     0        733.8 x 125.4   51.4%
+   qt-8  quadrant    detailed route     b80242a   37,143  -13.9     -0.09    -15.8     0        733.8 x 125.4   54.5%
    rs-13 ring_stop   detailed placement 4b874c5   27,632  -84.1     -2.49    not run   not run  129.0 x 106.4   57%
    ===== =========== ================== ========= ======= ========= ======== ========= ======== =============== ========
 
@@ -725,3 +725,93 @@ pattern, in zero-delay simulation, and the traffic ignores flow control at
 the quadrant's edges. It says nothing about timing on these paths, whose
 hold STA still checks, nor about the shift mode, and it has to be rerun on
 the routed quadrant's netlist.
+
+Quadrant detailed routing and sign-off
+--------------------------------------
+
+qt-8 went on from its global route to detailed routing (12 threads), which
+finished with no violation after 3 h 21 min and eight iterations, at a peak
+of 31.9 GB:
+
+.. table:: Detailed routing of qt-8
+
+   ========= =========== ==========
+   Iteration Violations  Time
+   ========= =========== ==========
+   0         34,491      44 min
+   1         6,889       63 min
+   2         5,302       50 min
+   3         212         32 min
+   4         20          9.5 min
+   5, 6      1, 1        1.5 min
+   7         0           1.5 min
+   ========= =========== ==========
+
+The first pass left mostly end-of-line, keep-out and shorts on M2 to M4 in
+the bridge region. The final stage (``do-finish do-gds``, 14 threads) wrote
+the GDS with the four partitions' layouts merged in, and the SPEF. Wire
+length is 815,618 um with 749,258 vias.
+
+.. image:: img/quadrant_routed_qt8.png
+   :width: 700
+
+Sign-off of the routed quadrant was started at 07:28 with
+``signoff run signoff/quadrant.toml -D top=... -D final=<qt-8 results>
+--record`` (8 threads). These are the items it had reached when this record
+was written:
+
+.. table:: Sign-off of qt-8, items finished (func and shift modes)
+
+   ============ ======= ==========================================================
+   Check        Verdict Figure
+   ============ ======= ==========================================================
+   lock, size,  PASS
+   placement,
+   design, grid
+   structure    FAIL    the top's 16 lockup latches are not listed under
+                        ``[[allow]]``; the entry was added after the run
+   bench        PASS    15 of 15
+   crossings    FAIL    96 "asynchronous" crossings from the partitions'
+                        ``reg_rdata[31:8]`` (constant zero, so the partition's
+                        Liberty view has no arc for them) into ``u_registers``
+   macros,      PASS
+   parasitics,
+   corners
+   electrical   FAIL    slew at 64 pins at SS (worst 0.448 ns, limit 0.32 ns, on
+                        repair buffers), and the 16 ``scan_out`` ports driven
+                        straight by the top's lockup latches
+   slack        FAIL    setup -13.9 ps at SS (20 of 37,022 endpoints, 0.09 ns in
+                        all, ``link_up_far`` into a clock gate's enable); hold
+                        -15.8 ps at SS, -24.8 ps at TT, -32.8 ps at FF (1,378
+                        endpoints, 10.96 ns), at the partitions' tile inputs
+   ============ ======= ==========================================================
+
+The project's clock check on the extracted quadrant (``check-clock-quadrant-SS``,
+both levels' netlists and SPEFs) fails:
+
+.. table:: Quadrant clock at SS, extracted (qt-8 with rs-12)
+
+   ================================ ============= ==================
+   Figure                           Measured      Limit
+   ================================ ============= ==================
+   Partition taps                   346.8 to      spread 15 ps
+                                    370.3 ps
+   Tap spread, partitions alone     23.4 ps       15 ps
+   Tap spread with the bridge tap   105.3 ps      15 ps
+   Register insertion               498.8 to      595 ps
+                                    659.9 ps,
+                                    mean 590.3
+   Flat register skew               161.1 ps      100 ps
+   ================================ ============= ==================
+
+With estimated parasitics the partition taps were within 0.9 ps. After
+routing they spread by 23.4 ps, so the legs as routed are not matched the way
+the script's placement assumed, and the latest registers (in u_stop1) land
+65 ps past the limit. Balancing the H-tree on the routed legs, and a bridge
+tree whose spread is smaller, are the next steps for the top's clock.
+
+On the final netlists (qt-8's top with four copies of rs-12's ECO netlist)
+the scan flush passes at both levels (16 top chains, the longest 3,011 flops,
+185 s), the four-state reset check passes (45 control outputs known in every
+cycle after reset) and so does the scan-input assertion (all 32 chain heads
+clocked, every element known in 305 cycles).

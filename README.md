@@ -15,17 +15,23 @@ cycle beside the flits. The chip places eight copies.
 rs-12): the ten 64x64 register-file macros along the south edge, the ring
 datapath across the middle, and the tile port along the north edge.*
 
+![quadrant after routing, run qt-8](runs/img/quadrant_routed_qt8.png)
+
+*The quadrant after detailed routing (run qt-8): the four `ring_stop`
+copies as blocks, the bridge region in the middle with its register-file
+macros along the south, and the H-tree's trunk in the south channel.*
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen (commit 1319810, see the
-specification's Die outline at RTL freeze). The partition is routed to GDS
-and has a full `signoff run` (SIGNOFF FAIL, 22 checks passed). The quadrant
-routes globally with no overflow (run qt-8) and was in detailed routing when
-these figures were written, so it has no GDS and no `signoff run` yet. The
-table gives the latest figures with the run and commit that made them (run
-records in [runs/README.rst](runs/README.rst)); the README's own figures are
-as of commit 3275132 and later. Timing is at SS with 5% OCV and 25 ps of
-uncertainty.
+specification's Die outline at RTL freeze). Both levels are routed to GDS.
+The partition (rs-12) has a full `signoff run` (SIGNOFF FAIL, 22 checks
+passed). The quadrant (qt-8, commit b80242a, with rs-12's views) routed with
+no violation, and its `signoff run` was still running when these figures
+were written; the items it had finished are in the table and in
+[runs/README.rst](runs/README.rst), Quadrant detailed routing and sign-off.
+The README's own figures are as of commit 3275132 and later. Timing is at SS
+with 5% OCV and 25 ps of uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -34,19 +40,20 @@ uncertainty.
 | Hold, `ring_stop`, routed | 0 | +0.6 ps at FF, met at every corner | rs-12, f533d94 |
 | IR drop, `ring_stop` | at most 1.0% | 1.46% | rs-12, f533d94 |
 | Power, `ring_stop` at the workload | none set | 110.6 mW | rs-12, f533d94 |
-| Setup and hold, `quadrant` | 0 | after global routing: setup +0.27 ps, hold -6.1 ps (flow's estimate) | qt-8, b80242a |
-| Global route overflow, `quadrant` | 0 | 0 | qt-8, b80242a |
+| Setup and hold, `quadrant`, routed | 0 | sign-off setup -13.9 ps at SS (20 endpoints), hold -15.8 ps at SS and -32.8 ps at FF (1,378 endpoints, at the partitions' tile inputs) | qt-8, b80242a |
+| Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 iterations (3 h 21 min) | qt-8, b80242a |
+| Sign-off, `quadrant` | SIGNOFF PASS | run not finished; structure (unlisted lockup latches), crossings (`reg_rdata[31:8]` of the partitions), electrical (slew, 16 `scan_out` ports) and slack fail; lock, size, placement, design, grid, bench, macros, parasitics and corners pass | qt-8, b80242a |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,632 at `INJECT_DEPTH` 2 | rs-12, 242f417 |
 | Cells, top's own logic | about 17,000 | 37,143 (bridge storage, see the specification's Sizes) | qt-8, b80242a |
 | Utilization, partition | 54% | 56.6% placed, 60.6% routed (own check fails) | rs-12 |
 | Utilization, bridge region | 52% | 51.4% placed, 54.5% after global routing and repair (own check passes) | qt-8, b80242a |
 | Die | strip of about 5:1, channels at most 12 um | 733.752 x 125.388 um (5.85:1, 92,004 um2); partition 128.952 x 106.380 um; channels 6.912 to 10.368 um (own check passes) | qt-8, rs-12 |
-| Scan | every flop; 8 chains a partition, 16 at the top | 8,555 scan flops in 8 chains; flushed in the routed netlist | rs-12 |
+| Scan | every flop; 8 chains a partition, 16 at the top | 8,555 scan flops in 8 chains a partition, 16 top chains (longest 3,011 flops); flushed in the routed netlists of both levels | rs-12, qt-8 |
 | Hold buffers | under 10% of standard-cell area | 3.6% in the partition (from 9.7% in rs-9); 1.93% in the top after global routing | rs-12; qt-8 |
 | SLVT share | at most 28% of cells | 5.4% in the partition, 6.1% in the top, 5.6% over the quadrant | rs-12; qt-8 |
 | Partition clock | insertion and skew | 295.8 ps and 67.8 ps at SS, 184.9 ps and 49.7 ps at FF (extracted) | rs-12 |
-| Tap spread | within 15 ps at SS and FF | partitions 0.9 ps at SS, 0.7 ps at FF; the bridge tap is 74.4 ps earlier at SS (estimated parasitics) | qt-8, b80242a |
-| Insertion delay | near 570 ps at SS, at most 595 ps | partition registers 565.2 ps mean; bridge registers 563.1 ps mean, 518.4 to 599.9 ps | qt-8, b80242a |
+| Tap spread | within 15 ps at SS and FF | extracted, SS: partitions 23.4 ps (0.9 ps estimated before routing), 105.3 ps with the bridge tap (own check fails) | qt-8, b80242a |
+| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 498.8 to 659.9 ps, mean 590.3 ps; flat skew 161.1 ps (own check fails) | qt-8, b80242a |
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle) | bench workload, 242f417 |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, 242f417 |
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 242f417 |
@@ -57,12 +64,21 @@ uncertainty.
 
 ## Open items
 
-- The quadrant has no detailed route yet, so it has no GDS, no `signoff
-  run`, no IR drop figure, and no flat timing or clock checks on extracted
-  parasitics. qt-8 routes globally with no overflow after two fixes
-  (runs/README.rst, Quadrant global routing): M7 risers in place of the via
-  bars between the M6 rows and M8 straps, and scripted guides for the four
-  H-tree tap nets, which the global router cannot route over a partition.
+- The quadrant's `signoff run` on qt-8 had not finished when this was
+  written, so it has no record row and no IR, DRC or LVS verdict yet. Of the
+  finished items, structure fails on the top's 16 lockup latches, which were
+  not listed under `[[allow]]` (listed since), crossings fails on the
+  partitions' `reg_rdata[31:8]`, which read zero and have no arc in the
+  partition's Liberty view, so the command takes them for asynchronous
+  sources, electrical fails on slew (64 pins, worst 0.448 ns) and on the 16
+  `scan_out` ports, which the top's lockup latches drive with no buffer, and
+  slack fails (setup -13.9 ps, hold -32.8 ps at FF).
+- The top's clock misses every target once extracted: the partition taps
+  spread 23.4 ps (the script matched them within 0.9 ps on estimates), the
+  latest registers land at 659.9 ps (limit 595 ps) and the flat skew is
+  161.1 ps (limit 100 ps). Hold at the partitions' ring and tile inputs
+  misses where the partition's view asks for more hold than the ports' zero
+  minimum delay gives.
 - The partition's sign-off (rs-12) fails on setup (-38.5 ps on ring-input
   paths into the starvation monitor), on slew at 43 pins (scan inputs behind
   long chain hops and scan-enable pins, 0.384 ns against 0.32 ns), on the
@@ -70,12 +86,6 @@ uncertainty.
   clock slew at 4 pins (71.9 ps against 60 ps at TT) and on IR drop (1.46%
   against 1.0%). The gate-level simulation failed in the full run and
   passes (24 of 24) when rerun alone with the bench of that commit.
-- The bridge region's latest register lands at 599.9 ps at SS (limit 595 ps),
-  the bridge's registers spread over 81 ps, and hold at the partitions' ring
-  inputs from the west edge misses by 30.6 ps after the tree (6.1 ps after
-  the repair on global-routing parasitics), where the partition's model asks
-  for more hold than the ports' zero minimum delay gives and setup leaves no
-  room for delay at the top.
 - The partition's utilization after routing is 60.6% against 54% within 4
   points.
 - The workload's address figure (0.431 flit a cycle) is far below the
@@ -91,9 +101,6 @@ uncertainty.
   stop-number bits that legal straps never reach, and a `token_keep` bit
   whose stored value is right from the all-ones start that the command uses).
 - The top's own logic is 2.2 times the planned 17,000 cells.
-- The functional SDC's setup false path into the partitions' scan inputs
-  is backed by a four-state gate-level assertion (`make scan-in-xprop`) on
-  qt-7's clock-tree netlist; it has to be rerun on the routed quadrant.
 - signoff/pending lists every miss that the sign-off command judges, with its
   figure.
 
