@@ -784,7 +784,53 @@ was written:
                         all, ``link_up_far`` into a clock gate's enable); hold
                         -15.8 ps at SS, -24.8 ps at TT, -32.8 ps at FF (1,378
                         endpoints, 10.96 ns), at the partitions' tile inputs
+   coverage,    PASS
+   gatesim,
+   power, lvs
+   ir           FAIL    VSS 4.90% (34.3 mV, limit 1.5%) in u_stop3; VDD not
+                        judged, because one source of the bump table (written
+                        from an older floorplan) lay on no VDD wire. The table
+                        was written again from qt-8's floorplan after the run
+   equiv        FAIL    32 partition inputs differ from the synthesised
+                        netlist: the partitions' ``scan_in``, which the top's
+                        chains drive and synthesis ties low, compared with
+                        ``scan_en`` at 0
    ============ ======= ==========================================================
+
+Flat timing across both levels (``make check-flat-SS check-flat-FF``: the
+top's and the partitions' final netlists, the top's SPEF and each partition's
+SPEF by ``read_spef -path``) tells a different story from the sign-off's
+slack check, which reads the partition's Liberty view:
+
+.. table:: Flat timing of qt-8 with rs-12, extracted
+
+   ====== ================================ ===================================
+   Corner Setup WNS, TNS                   Hold WNS, TNS
+   ====== ================================ ===================================
+   SS     -191.7 ps, -150.7 ns (FAIL)      -12.7 ps, -0.49 ns
+   FF     +108.5 ps                        -35.3 ps, -30.1 ns (FAIL)
+   ====== ================================ ===================================
+
+Worst paths (excerpt of ``flat_SS_paths.rpt`` and ``flat_FF_paths.rpt``)::
+
+   Startpoint: u_stop1/g_addr_lane[0].u_datapath.out_eject$_SDFF_PN0_
+   Endpoint: u_bridge.u_eb_addr_datapath.out_dest[2]$_SDFF_PN0_
+     694.0 ^ u_stop1/g_addr_lane[0].u_datapath.out_eject$_SDFF_PN0_/CLK
+    1342.4 ^ u_bridge.u_eb_addr_datapath.out_dest[2]$_SDFF_PN0_/CLK (833 + 509.4)
+                            -191.7   slack (VIOLATED)
+   Startpoint: tile1_write_req_flit[258] (input port clocked by ring_clk)
+   Endpoint: u_stop1/write_req_flit[258]$_DFF_P_
+                             -35.3   slack (VIOLATED)
+
+In the flat analysis the register that launches the worst setup path is
+clocked at 694.0 ps, 324 ps after u_stop1's clock pin (370.3 ps), where the
+partition's Liberty view gives 222.8 ps from pin to registers and the
+partition's own clock check 295.8 ps. The top balanced its bridge tree
+against the view's figure, so the bridge's registers are clocked about
+185 ps ahead of the partitions' on this path. The partition's view
+understates its clock latency, and that, more than the routing, is where the
+sign-off's -13.9 ps and the flat -191.7 ps part. The view's latency and the
+H-tree's balance on routed legs come first in the next pass.
 
 The project's clock check on the extracted quadrant (``check-clock-quadrant-SS``,
 both levels' netlists and SPEFs) fails:
