@@ -42,7 +42,9 @@ with 5% OCV and 25 ps of uncertainty.
 | Power, `ring_stop` at the workload | none set | 110.6 mW | rs-12, f533d94 |
 | Setup and hold, `quadrant`, routed | 0 | sign-off setup -13.9 ps at SS (20 endpoints), hold -15.8 ps at SS and -32.8 ps at FF (1,378 endpoints, at the partitions' tile inputs) | qt-8, b80242a |
 | Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 iterations (3 h 21 min) | qt-8, b80242a |
-| Sign-off, `quadrant` | SIGNOFF PASS | run not finished; structure (unlisted lockup latches), crossings (`reg_rdata[31:8]` of the partitions), electrical (slew, 16 `scan_out` ports) and slack fail; lock, size, placement, design, grid, bench, macros, parasitics and corners pass | qt-8, b80242a |
+| Sign-off, `quadrant` | SIGNOFF PASS | run not finished; structure (unlisted lockup latches), crossings (`reg_rdata[31:8]` of the partitions), electrical (slew, 16 `scan_out` ports), slack, IR and equivalence (the partitions' `scan_in`) fail; lock, size, placement, design, grid, bench, coverage, gatesim, power, LVS, macros, parasitics and corners pass | qt-8, b80242a |
+| Flat timing, both levels, extracted | 0 | setup -191.7 ps at SS, hold -35.3 ps at FF (own check fails; the partition's view understates its clock latency by about 100 ps) | qt-8 with rs-12 |
+| IR drop, `quadrant` | at most 1.5% at the top | VSS 4.90% in u_stop3; VDD not judged (bump table from an older floorplan, written again since) | qt-8, b80242a |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,632 at `INJECT_DEPTH` 2 | rs-12, 242f417 |
 | Cells, top's own logic | about 17,000 | 37,143 (bridge storage, see the specification's Sizes) | qt-8, b80242a |
 | Utilization, partition | 54% | 56.6% placed, 60.6% routed (own check fails) | rs-12 |
@@ -73,6 +75,11 @@ with 5% OCV and 25 ps of uncertainty.
   sources, electrical fails on slew (64 pins, worst 0.448 ns) and on the 16
   `scan_out` ports, which the top's lockup latches drive with no buffer, and
   slack fails (setup -13.9 ps, hold -32.8 ps at FF).
+- Flat timing across both levels fails badly (setup -191.7 ps at SS, hold
+  -35.3 ps at FF), against -13.9 ps in the sign-off's view-based check: the
+  partition's Liberty view gives 222.8 ps of clock latency where the flat
+  analysis finds about 324 ps, so the top balanced its bridge tree about
+  100 ps early. The top's IR drop on VSS is 4.90% (limit 1.5%), inside u_stop3.
 - The top's clock misses every target once extracted: the partition taps
   spread 23.4 ps (the script matched them within 0.9 ps on estimates), the
   latest registers land at 659.9 ps (limit 595 ps) and the flat skew is
