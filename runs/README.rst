@@ -795,7 +795,16 @@ was written:
                         netlist: the partitions' ``scan_in``, which the top's
                         chains drive and synthesis ties low, compared with
                         ``scan_en`` at 0
+   routing      PASS
+   rtl          FAIL    the same 32 ``scan_in`` inputs against the RTL, and 7 of
+                        13,993 registers' next states undecided
+                        (``u_bridge.u_eb_data_egress.head_dest``), not looked
+                        into yet
    ============ ======= ==========================================================
+
+DRC, mutants, clocks, exceptions, SDC and the other items had not reported
+when this record was written, and a separate ``--only ir`` run with the
+new bump table had not finished either; their figures are not recorded.
 
 Flat timing across both levels (``make check-flat-SS check-flat-FF``: the
 top's and the partitions' final netlists, the top's SPEF and each partition's

@@ -42,7 +42,7 @@ with 5% OCV and 25 ps of uncertainty.
 | Power, `ring_stop` at the workload | none set | 110.6 mW | rs-12, f533d94 |
 | Setup and hold, `quadrant`, routed | 0 | sign-off setup -13.9 ps at SS (20 endpoints), hold -15.8 ps at SS and -32.8 ps at FF (1,378 endpoints, at the partitions' tile inputs) | qt-8, b80242a |
 | Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 iterations (3 h 21 min) | qt-8, b80242a |
-| Sign-off, `quadrant` | SIGNOFF PASS | run not finished; structure (unlisted lockup latches), crossings (`reg_rdata[31:8]` of the partitions), electrical (slew, 16 `scan_out` ports), slack, IR and equivalence (the partitions' `scan_in`) fail; lock, size, placement, design, grid, bench, coverage, gatesim, power, LVS, macros, parasitics and corners pass | qt-8, b80242a |
+| Sign-off, `quadrant` | SIGNOFF PASS | run not finished; structure (unlisted lockup latches), crossings (`reg_rdata[31:8]` of the partitions), electrical (slew, 16 `scan_out` ports), slack, IR, equivalence and RTL (the partitions' `scan_in`, 7 undecided registers) fail; lock, size, placement, design, grid, bench, coverage, gatesim, power, LVS, routing, macros, parasitics and corners pass; DRC and the rest had not reported | qt-8, b80242a |
 | Flat timing, both levels, extracted | 0 | setup -191.7 ps at SS, hold -35.3 ps at FF (own check fails; the partition's view understates its clock latency by about 100 ps) | qt-8 with rs-12 |
 | IR drop, `quadrant` | at most 1.5% at the top | VSS 4.90% in u_stop3; VDD not judged (bump table from an older floorplan, written again since) | qt-8, b80242a |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,632 at `INJECT_DEPTH` 2 | rs-12, 242f417 |
