@@ -802,9 +802,14 @@ was written:
                         into yet
    ============ ======= ==========================================================
 
-DRC, mutants, clocks, exceptions, SDC and the other items had not reported
-when this record was written, and a separate ``--only ir`` run with the
-new bump table had not finished either; their figures are not recorded.
+A separate ``--only ir`` run with the bump table written from qt-8's own
+floorplan judged both rails: VDD 3.07% (21.5 mV) and VSS 4.97% (34.8 mV)
+against 1.5%, both worst in u_stop3 at (662.4, 63.6) um. That is the spot of
+u_stop3's clock pin, which the M7 risers keep clear of, and the partition
+alone reads 1.46%, so the partition's grid and the risers' spacing near the
+pin both want a look. DRC, mutants, clocks, exceptions, SDC and the other
+items of the full run had not reported when this record was written; their
+figures are not recorded, and the run has no row in the record.
 
 Flat timing across both levels (``make check-flat-SS check-flat-FF``: the
 top's and the partitions' final netlists, the top's SPEF and each partition's

@@ -44,7 +44,7 @@ with 5% OCV and 25 ps of uncertainty.
 | Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 iterations (3 h 21 min) | qt-8, b80242a |
 | Sign-off, `quadrant` | SIGNOFF PASS | run not finished; structure (unlisted lockup latches), crossings (`reg_rdata[31:8]` of the partitions), electrical (slew, 16 `scan_out` ports), slack, IR, equivalence and RTL (the partitions' `scan_in`, 7 undecided registers) fail; lock, size, placement, design, grid, bench, coverage, gatesim, power, LVS, routing, macros, parasitics and corners pass; DRC and the rest had not reported | qt-8, b80242a |
 | Flat timing, both levels, extracted | 0 | setup -191.7 ps at SS, hold -35.3 ps at FF (own check fails; the partition's view understates its clock latency by about 100 ps) | qt-8 with rs-12 |
-| IR drop, `quadrant` | at most 1.5% at the top | VSS 4.90% in u_stop3; VDD not judged (bump table from an older floorplan, written again since) | qt-8, b80242a |
+| IR drop, `quadrant` | at most 1.5% at the top | VDD 3.07%, VSS 4.97%, worst in u_stop3 at its clock pin (bump table from qt-8's floorplan) | qt-8, b80242a |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,632 at `INJECT_DEPTH` 2 | rs-12, 242f417 |
 | Cells, top's own logic | about 17,000 | 37,143 (bridge storage, see the specification's Sizes) | qt-8, b80242a |
 | Utilization, partition | 54% | 56.6% placed, 60.6% routed (own check fails) | rs-12 |
@@ -79,7 +79,7 @@ with 5% OCV and 25 ps of uncertainty.
   -35.3 ps at FF), against -13.9 ps in the sign-off's view-based check: the
   partition's Liberty view gives 222.8 ps of clock latency where the flat
   analysis finds about 324 ps, so the top balanced its bridge tree about
-  100 ps early. The top's IR drop on VSS is 4.90% (limit 1.5%), inside u_stop3.
+  100 ps early. The top's IR drop is 3.07% on VDD and 4.97% on VSS (limit 1.5%), worst inside u_stop3 at its clock pin.
 - The top's clock misses every target once extracted: the partition taps
   spread 23.4 ps (the script matched them within 0.9 ps on estimates), the
   latest registers land at 659.9 ps (limit 595 ps) and the flat skew is
