@@ -34,6 +34,9 @@ package majorca_pkg;
   localparam int REG_ADDR_W = 10;
   localparam int REG_OFFSET_W = 7;
   localparam int REG_DATA_W = 32;
+  // widest field of a ring-stop slice (Majorca-RS interface, Registers);
+  // the stop drives its read data above it to zero
+  localparam int STOP_FIELD_W = 8;
 
   // scan
   localparam int STOP_CHAINS = 8;

@@ -102,13 +102,18 @@ module register_block
   assign stop_reg_wdata = wdata;
 
   // stop slice answer
+  // Only the stop's field bits are read. The partition ties its read data
+  // above them to zero, so its timing view has no arc from those outputs,
+  // and a top that read them would take in outputs that sign-off can only
+  // treat as asynchronous (quadrant sign-off on qt-8, crossings: 96 unlisted
+  // crossings from u_stop*.reg_rdata[31:8]).
   always_comb begin
     stop_done = 1'b0;
     stop_rdata = '0;
     for (int i = 0; i < 4; i++) begin
       if (stop_reg_req[i] && stop_reg_ack[i]) begin
         stop_done = 1'b1;
-        stop_rdata = stop_reg_rdata[i];
+        stop_rdata[STOP_FIELD_W-1:0] = stop_reg_rdata[i][STOP_FIELD_W-1:0];
       end
     end
   end
@@ -164,5 +169,16 @@ module register_block
 
   // hold the acknowledge low from the first cycle of reset
   assign reg_ack = ack & rst_n;
+
+  // the stops' read data above their fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  always_comb begin
+    unused = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      unused = unused ^ (^stop_reg_rdata[i][REG_DATA_W-1:STOP_FIELD_W]);
+    end
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
