@@ -123,6 +123,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(RING_STOP_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(RING_STOP_FAST_LIB)
 export HOLD_SLACK_MARGIN = 5
+# Repair aims 20% under the slew and capacitance limits: in qt-8 the routed
+# wires took 64 pins past 0.32 ns at SS that the estimates had left under it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Setup repair works through the worst tenth of the failing endpoints. After
 # the tree about 13,000 endpoints fail with scan_en free, most of them on
 # scan-enable pins, and a full pass was far from done after 15 minutes.
@@ -134,8 +138,9 @@ export LAYER_PARASITICS_FILE = $(QUADRANT_FLOW)/layer_rc.tcl
 # the H-tree in above it, balances the two and repairs timing against the
 # SDC read again. SDC_FILE is not passed to that stage.
 export QUADRANT_SDC = $(SDC_FILE)
-export QUADRANT_PARTITION_SLOW_LIB = $(RING_STOP_LIB)
-export QUADRANT_PARTITION_FAST_LIB = $(RING_STOP_FAST_LIB)
+# the partition's register latency from its clk pin, written with its views
+export QUADRANT_PARTITION_SLOW_CLOCK = $(RING_STOP_VIEWS)/ring_stop_slow_clock.txt
+export QUADRANT_PARTITION_FAST_CLOCK = $(RING_STOP_VIEWS)/ring_stop_fast_clock.txt
 export QUADRANT_HTREE_BUFFER = BUFx12_ASAP7_75t_L
 export QUADRANT_HTREE_SPACING = 80
 export QUADRANT_CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L

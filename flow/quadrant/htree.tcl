@@ -136,36 +136,42 @@ proc arrival_spread {pins corner} {
   return [list [expr {$sum / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Partition latency from its Liberty view
-# write_timing_model gives the clock pin a max_clock_tree_path arc, its
-# latency to the partition's registers. A view written before the
-# partition's own tree has the ideal net's delay there, far above any real
-# tree, and can't be balanced against.
-proc view_latency {file} {
+# Partition latency
+# The partition's view session measures its registers' clock latency from
+# the clk pin (flow/ring_stop/abstract.tcl, ring_stop_<corner>_clock.txt):
+# min, mean and max in ps. qt-8 balanced on the view's max_clock_tree_path
+# (222.8 ps at SS), which came from a view session whose extraction never
+# reached the timer, while the partition's registers lie 228 to 296 ps
+# behind its pin: its partitions' registers landed at up to 660 ps.
+proc partition_clock {file} {
+  if {![file readable $file]} {
+    utl::error FLW 992 "clock: no partition clock latency file $file; write the views again"
+  }
   set channel [open $file]
-  set text [read $channel]
+  set figures {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(min|mean|max)\s+([0-9.]+)$} $line -> key value]} {
+      dict set figures $key $value
+    }
+  }
   close $channel
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    utl::error FLW 992 "clock: no clk pin in $file"
+  foreach key {min mean max} {
+    if {![dict exists $figures $key]} {
+      utl::error FLW 993 "clock: no $key latency in $file"
+    }
   }
-  set clock_pin [string range $text $start [expr {$start + 2000}]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $clock_pin -> rise]} {
-    utl::error FLW 993 "clock: no max_clock_tree_path on clk in $file"
-  }
-  return $rise
+  return $figures
 }
 
 set insertion_limit 595.0
 set insertion_aim 570.0
 set ::quadrant_partition_latency {}
 foreach corner $corners {
-  set latency [view_latency $::env(QUADRANT_PARTITION_[string toupper $corner]_LIB)]
-  if {$latency > $insertion_limit} {
-    utl::error FLW 995 "clock: the partition view gives $latency ps of clock latency at $corner,\
- so it was written before the partition's tree"
+  set figures [partition_clock $::env(QUADRANT_PARTITION_[string toupper $corner]_CLOCK)]
+  if {[dict get $figures max] > $insertion_limit} {
+    utl::error FLW 995 "clock: the partition's registers lie up to [dict get $figures max] ps from its pin at $corner"
   }
-  dict set ::quadrant_partition_latency $corner $latency
+  dict set ::quadrant_partition_latency $corner $figures
 }
 
 # Geometry
@@ -321,7 +327,7 @@ proc bridge_mean {} {
   return [lindex [arrival_spread $::quadrant_registers slow] 0]
 }
 proc partition_mean {} {
-  return [expr {[partition_arrival slow] + [dict get $::quadrant_partition_latency slow]}]
+  return [expr {[partition_arrival slow] + [dict get $::quadrant_partition_latency slow mean]}]
 }
 proc bridge_tap {} {
   return [clock_arrival [get_pins htree_tap_bridge/Y] slow]
@@ -418,10 +424,11 @@ pad_clock $bridge_tree htree_macro_pad [expr {[bridge_mean] - $::env(QUADRANT_MA
 
 # Root padding
 # The whole quadrant is delayed at the port until the registers land near
-# the aim at SS. The aim is lowered where the bridge's latest register
-# would pass the limit.
+# the aim at SS. The aim is lowered where the latest register, the bridge's
+# or a partition's, would pass the limit.
 lassign [arrival_spread $::quadrant_registers slow] mean low high
-set target [expr {min($insertion_aim, $insertion_limit - 5.0 - ($high - $mean))}]
+set partition_tail [expr {[dict get $::quadrant_partition_latency slow max] - [dict get $::quadrant_partition_latency slow mean]}]
+set target [expr {min($insertion_aim, $insertion_limit - 5.0 - max($high - $mean, $partition_tail))}]
 set pad_x [expr {$root_x - $half_width}]
 pad_clock $clock_net htree_root_pad $target partition_mean $pad_x $leg_y
 
@@ -447,10 +454,10 @@ foreach corner $corners {
   puts $report "tap_spread_${corner}_ps: [format %.1f [expr {[tcl::mathfunc::max {*}$partition_taps] - [tcl::mathfunc::min {*}$partition_taps]}]]"
   puts $report "tap_spread_with_bridge_${corner}_ps: [format %.1f [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]"
   set latency [dict get $::quadrant_partition_latency $corner]
-  set partition [expr {[partition_arrival $corner] + $latency}]
+  set tap [partition_arrival $corner]
   lassign [arrival_spread $::quadrant_registers $corner] mean low high
-  puts $report "partition_latency_${corner}_ps: [format %.1f $latency]"
-  puts $report "partition_registers_${corner}_ps: [format %.1f $partition]"
+  puts $report "partition_latency_${corner}_ps: [format %.1f [dict get $latency mean]] [format %.1f [dict get $latency min]] [format %.1f [dict get $latency max]]"
+  puts $report "partition_registers_${corner}_ps: [format %.1f [expr {$tap + [dict get $latency mean]}]] [format %.1f [expr {$tap + [dict get $latency min]}]] [format %.1f [expr {$tap + [dict get $latency max]}]]"
   puts $report "bridge_registers_${corner}_ps: [format %.1f $mean] [format %.1f $low] [format %.1f $high]"
   lassign [arrival_spread [macro_clock_pins] $corner] mean low high
   puts $report "macro_clocks_${corner}_ps: [format %.1f $mean] [format %.1f $low] [format %.1f $high]"
