@@ -11,6 +11,7 @@ set db [ord::get_db]
 set band [expr {2.7 * [$block getDbUnitsPerMicron]}]
 set stop_chains 8
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 proc scan_port {block name} {
   set bterm [$block findBTerm $name]
@@ -222,11 +223,25 @@ foreach segment $segments {
       }
     }
   } else {
+    # No buffer was left on the port (the RTL's tie drives it straight), so
+    # the partition's output reaches the port through a buffer of its own,
+    # placed at the port, as the sign-off's port-buffer rule asks (qt-8 had
+    # none on its 16 scan_out ports).
     set old_net $port_net
     if {$old_net ne "NULL"} {
       $tail_port disconnect
     }
-    $tail_port connect $shift_net
+    set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $tail_port connect $out_net
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $shift_net
+    [$buffer findITerm Y] connect $out_net
+    set core [$block getCoreArea]
+    set pin [$tail_port getBBox]
+    set bx [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set by [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
   }
   if {$old_net ne "NULL"} {
     lappend old_nets [$old_net getName]
