@@ -60,6 +60,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Hold inside a partition reads a few ps worse in the top's flat timing.
 export HOLD_SLACK_MARGIN = 5
+# Repair aims 20% under the slew and capacitance limits: in rs-12 the routed
+# wires took 43 pins past 0.32 ns at SS that the estimates had left under it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(RING_STOP_FLOW)/ring_stop/layer_rc.tcl
 
 # Clock tree
