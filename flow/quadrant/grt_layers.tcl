@@ -12,6 +12,7 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # partitions' clock pins, so the router skips the four tap nets here and
 # tap_guides.tcl gives them their guides afterwards.
 set quadrant_tap_nets {}
+set quadrant_leg_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[string match clk_htree_tap_u_stop* [$net getName]]} {
     $net setSpecial
@@ -20,4 +21,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {[llength $quadrant_tap_nets] != 4} {
   utl::error FLW 967 "expected 4 H-tree tap nets, found [llength $quadrant_tap_nets]"
+}
+
+# H-tree horizontal legs
+# The clock range lets a leg drop to M4, and in qt-8 every leg did, among
+# the channel's signal wires: the west legs came out 6 ps a segment slower
+# than the east ones, and the partition taps spread 23.4 ps where the
+# estimates had them within 1 ps. The legs also skip the global router and
+# get M6 guides along the channel from tap_guides.tcl.
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_htree_(west|east)_([0-9]+|branch)$} [$net getName]]} {
+    $net setSpecial
+    lappend quadrant_leg_nets $net
+  }
+}
+if {[llength $quadrant_leg_nets] < 2 || [llength $quadrant_leg_nets] % 2} {
+  utl::error FLW 966 "expected the H-tree's legs in pairs, found [llength $quadrant_leg_nets]"
 }

@@ -102,3 +102,64 @@ if {$count != 4} {
   utl::error FLW 969 "guides laid for $count H-tree taps, expected 4"
 }
 utl::info FLW 970 "guides laid for $count H-tree taps"
+
+# Horizontal legs
+# The pins of a leg (a trunk driver, repeater or branch buffer and the
+# buffers it drives) sit in the south channel, most of them in one gcell
+# row, though legalisation may have moved a buffer a row or two. Each pin
+# gets a via stack to M5, an M5 run up or down its column to the leg's row
+# where it lies off it, and one M6 run joins them along that row, so that
+# both halves route alike on the layer the tree was planned on.
+set stack {M1 M2 M3 M4 M5 M6 M7}
+set legs 0
+foreach net [$block getNets] {
+  if {![regexp {^clk_htree_(west|east)_([0-9]+|branch)$} [$net getName]]} {
+    continue
+  }
+  $net clearSpecial
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set pins {}
+  set rows {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getBBox]] x y
+    set pin [list [gcell_index $grid_x $x] [gcell_index $grid_y $y]]
+    lappend pins $pin
+    lappend rows [lindex $pin 1]
+  }
+  if {[llength $pins] < 2} {
+    utl::error FLW 972 "[$net getName] has [llength $pins] pins"
+  }
+  # the row that most pins lie in
+  set row [lindex $rows 0]
+  set most 0
+  foreach candidate [lsort -unique $rows] {
+    set count [llength [lsearch -all $rows $candidate]]
+    if {$count > $most} {
+      set most $count
+      set row $candidate
+    }
+  }
+  if {[tcl::mathfunc::max {*}[lmap r $rows {expr {abs($r - $row)}}]] > 3} {
+    utl::error FLW 971 "[$net getName] has pins more than 3 gcell rows from its leg's row $row"
+  }
+  set columns {}
+  foreach pin [lsort -unique $pins] {
+    lassign $pin column pin_row
+    lappend columns $column
+    set span [gcell_span $grid_x $column $column]
+    set own_row [gcell_span $grid_y $pin_row $pin_row]
+    for {set level 0} {$level < 4} {incr level} {
+      add_guide $net [lindex $stack $level] [lindex $stack [expr {$level + 1}]] $span $own_row [expr {$level == 0}]
+    }
+    add_guide $net M5 M6 $span [gcell_span $grid_y $pin_row $row] 0
+  }
+  set columns [lsort -integer $columns]
+  add_guide $net M6 M6 [gcell_span $grid_x [lindex $columns 0] [lindex $columns end]] [gcell_span $grid_y $row $row] 0
+  incr legs
+}
+if {$legs < 2 || $legs % 2} {
+  utl::error FLW 973 "guides laid for $legs H-tree legs, expected them in pairs"
+}
+utl::info FLW 974 "guides laid for $legs H-tree legs on M6"
