@@ -41,6 +41,8 @@ module starvation_monitor
   logic [THRESHOLD_W:0]  wait_count;
   logic                  seen;
   logic [DISTANCE_W-1:0] passed;
+  logic [DISTANCE_W-1:0] passed_next;
+  logic                  yielded;
   logic                  over;
   logic [DISTANCE_W-1:0] pass_limit;
 
@@ -48,6 +50,13 @@ module starvation_monitor
   assign wait_count = injected_q ? '0 : wait_q;
   assign seen = ~injected_q & (seen_q != '0);
   assign passed = injected_q ? '0 : passed_q;
+
+  // The increment is formed beside the token and reservation lookups, which
+  // come late from the ring inputs, so that a hit only selects it: with the
+  // hit ahead of the carry chain, the ring input to passed_q missed setup by
+  // 37.8 ps (rs-15 after global routing) and 38.5 ps (rs-12 sign-off).
+  assign passed_next = passed + 1'b1;
+  assign yielded = token_hit & reserve_hit & budget_left;
 
   assign over = wait_count > {1'b0, threshold};
   assign starving = over & seen;
@@ -83,7 +92,7 @@ module starvation_monitor
       end else begin
         seen_q <= '0;
       end
-      passed_q <= passed + DISTANCE_W'(token_hit && reserve_hit && budget_left);
+      passed_q <= yielded ? passed_next : passed;
     end
   end
 

@@ -50,7 +50,8 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(RING_STOP_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RING_STOP_FLOW)/ring_stop/post_global_place.tcl
+export RING_STOP_FLOW := $(RING_STOP_FLOW)
 
 # Timing repair
 # Setup and hold are repaired at the slow and fast corners in one session.
