@@ -501,8 +501,12 @@ the run records.
 The outline follows from the synthesized areas and the utilization targets.
 For ``ring_stop``, flow/ring_stop/size.tcl takes the standard-cell area of the
 synthesized netlist with every flop at the size of its scan twin, adds the
-eight lockup latches, the ten macros and the tap cells of the rows, and
-divides by 54%. The core is 1.22 times as wide as it is tall, but never
+eight lockup latches and the tap cells of the rows, multiplies that by the
+growth that the flow adds after synthesis (1.19: repair, clock tree and hold
+buffers, measured on rs-12, which had 4,750 um2 synthesized and 5,668 um2
+routed), adds the ten macros and divides by 54%, so that the routed
+partition lands at the target. Without the growth factor (rs-12) the
+partition routed at 60.6%. The core is 1.22 times as wide as it is tall, but never
 narrower than the macro row (118.6 um), and is rounded to whole sites and
 pairs of rows. For the quadrant, flow/quadrant/size.tcl sizes the bridge
 region as tall as a partition at 52% of the top's own cells, macros and taps.
@@ -533,6 +537,28 @@ channel was only 4.968 um wide.
    Aspect ratio                                                                 5.85 to 1
    ============================== ============================================= ==============
 
+rs-12 routed at 60.6% in that outline, so the partition is sized with the
+flow's growth from rs-14 on, and the quadrant follows (floorplan of qt-10,
+with the top's register block on the stops' field bits):
+
+.. table:: Die outline from rs-14 on (ring_stop runs rs-14 and rs-16, quadrant floorplan qt-10)
+
+   ============================== ============================================= ==============
+   Item                           Derivation                                    Size
+   ============================== ============================================= ==============
+   ``ring_stop`` die              core 134.568 x 110.700 um plus 1.08 um margin 136.728 x 112.860 um
+   ``ring_stop`` area             54% after global routing in rs-14 and rs-16   15,431 um2
+   Bridge region                  7,361 um2 cells, 2,809 um2 macros, taps, 52%  177.984 um wide
+   Edge channels, west and east   repeaters and port buffers                    6.912 um each
+   Channels between partitions    repeaters and clock buffers                   6.696 um each
+   South channel                  clock trunk and register bus                  10.368 um
+   North channel                  tile and bridge port buffers                  8.640 um
+   Quadrant width                 partitions' rounded origins                   751.896 um
+   Quadrant height                10.368 + 112.860 + 8.640                      131.868 um
+   Quadrant area                                                                99,151 um2
+   Aspect ratio                                                                 5.70 to 1
+   ============================== ============================================= ==============
+
 The partitions route on M1 to M6 and the top on M1 to M7. The top's power
 mesh is on M8 and M9, and M7 over a partition is free for the H-tree's
 vertical legs.
@@ -547,13 +573,19 @@ south channel and its vertical legs on M7 over the partitions. Each vertical
 leg ends on a partition's clock pin at the partition's centre, on M6. The
 tree is symmetric about the middle of the strip and has matched buffers at
 every branch, and each partition builds its own tree from its pin. The bridge
-region's tree is built to the partitions' mean insertion delay.
+region's tree is built to the partitions' mean insertion delay. The
+partition's delay from its pin to its registers (minimum, mean and maximum)
+is measured on the routed partition in the same session that writes its
+Liberty view, with the extracted wires read back as SPEF, and is handed to
+the top beside the view. The horizontal legs are kept on M6 by route guides
+that the flow lays after global routing, as it does for the vertical legs.
 
 The neighbour quadrants and the memory stops are balanced to 595 ps, and the
 port budgets assume that their registers and ours are clocked together.
 Without padding our registers would land near 450 ps at SS (an estimate), so
 the root is padded to bring them near 570 ps. The 25 ps left below 595 ps
-covers the spread between corners and registers.
+covers the spread between corners and registers; where a partition's latest
+register or the bridge's would pass 590 ps, the aim is lowered.
 
 .. table:: Clock targets
 
