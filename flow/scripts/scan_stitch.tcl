@@ -78,10 +78,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
 
-    # Head on scan_in
+    # Head on scan_in, through the port's buffer
+    # The chain starts behind the buffer that the flow put on the port, or
+    # behind one of its own, placed at the port, where the port had none:
+    # rs-14's scan_in[2] and scan_in[3] met their first flops' SI pins with
+    # no buffer between, against the sign-off's port-buffer rule.
     set scan_in [port $block "scan_in\[$chain\]"]
     if {[$scan_in getNet] eq "NULL"} { $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
-    set shift_net [$scan_in getNet]
+    set shift_net ""
+    foreach iterm [[$scan_in getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create $block "scan_in_chain_$chain"] }
+            set shift_net [$output getNet]
+            break
+        }
+    }
+    if {$shift_net eq ""} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect [$scan_in getNet]
+        set shift_net [odb::dbNet_create $block "scan_in_chain_$chain"]
+        [$buffer findITerm Y] connect $shift_net
+        set core [$block getCoreArea]
+        set pin [$scan_in getBBox]
+        set bx [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+        set by [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        $buffer setLocation $bx $by
+        $buffer setPlacementStatus PLACED
+    }
 
     # Flop to flop through QN
     for {set i $first} {$i <= $last} {incr i} {
