@@ -154,7 +154,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and
 mutant checks at both levels, the reference-model tests, `ring_stop` through
 placement with its abstract, early sign-off at both levels and the floorplan
 check, and ends with a line of passed and failed steps. The CI run of
-commit 4e574dc passed in 2,083 s (35 minutes).
+commit b53595d passed in 2,433 s (41 minutes).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
