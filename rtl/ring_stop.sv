@@ -231,13 +231,14 @@ module ring_stop
 
   // distance of an arrival from its source, by the tables above; a source
   // outside the ring's stop numbers comes only with an empty slot
+  // The lookup is an AND-OR over the decoded source. Written as a priority
+  // loop it became a 13-level chain on the ring-input path (run rs-17 in the
+  // run records: -30.4 ps from east_wb_data_src into arrive_hops).
   function automatic logic [DISTANCE_W-1:0] arrival_hops(input int dir, input logic [STOP_W-1:0] source);
     logic [DISTANCE_W-1:0] distance;
     distance = '0;
     for (int u = 0; u < RING_STOPS; u++) begin
-      if (source == STOP_W'(u)) begin
-        distance = hops_from[dir][u];
-      end
+      distance |= {DISTANCE_W{source == STOP_W'(u)}} & hops_from[dir][u];
     end
     return distance;
   endfunction
