@@ -629,6 +629,7 @@ module quadrant_tb;
   logic [23:0]   res_seen [4][24];
   logic [23:0]   tok_drop [4][24];
   logic [23:0]   stv_drop [4][24];
+  bit            token_withheld [4][24];
   bit            outer_rst = 1;
 
   // token and starvation bits dropped at their reach
@@ -766,6 +767,79 @@ module quadrant_tb;
   bit            rq_done = 0;
   logic [31:0]   rq_rdata = '0;
   int            rq_ack_cyc = 0;
+
+  // --------------------------------------------------------------------------
+  // Pass budget of u_stop0's selected head, judged at the ports
+
+  bit          budget_armed = 0;
+  int          budget_lane;
+  int          budget_target;
+  int          budget_limit;
+  int          budget_flit;
+  int          budget_tokens;
+  int          budget_passed;
+  int          budget_due;
+  int          budget_taken;
+  int          budget_reserved_until;
+  bit          budget_spent;
+  logic [15:0] budget_token_history;
+  logic [15:0] budget_reserve_history;
+  logic [15:0] budget_busy_history;
+
+  function automatic string lane_name(int l);
+    string direction = lane_dir(l) == EB ? "eastbound" : "westbound";
+    string layer = lane_layer(l) == DATA ? "data" : "address";
+    return {direction, " ", layer};
+  endfunction
+
+  // The four stops between u_stop0 and the east edge hold a flit, a token or
+  // a reservation for one cycle each, and u_stop0 acts on a reservation a
+  // cycle after it arrives. A cycle of u_stop0 is judged when its flit would
+  // reach the edge, from what crossed the ports. The other quadrant stops
+  // must stay off the lane meanwhile.
+  function automatic void watch_budget();
+    int  l = budget_lane;
+    int  t = budget_target;
+    int  flit_lag = lane_dir(l) == EB ? 5 : 1;
+    int  token_lag = lane_dir(l) == EB ? 4 : 0;
+    int  reserve_lag = lane_dir(l) == EB ? 1 : 5;
+    int  slot_lag = lane_dir(l) == EB ? 0 : 4;
+    bit  token, reserved, busy, taken, passing;
+    string name = lane_name(l);
+
+    // a flit in u_stop0's slot is one that does not eject before it
+    passing = ring_in_valid[l] === 1'b1;
+    if (passing) passing = lane_dir(l) == EB ? target_of(ring_in_src[l], ring_in_dest[l]) != base
+                                             : !in_quad(target_of(ring_in_src[l], ring_in_dest[l]));
+    budget_token_history = {budget_token_history[14:0], ring_in_token[l][t] === 1'b1};
+    budget_reserve_history = {budget_reserve_history[14:0], ring_in_reserve[l][t] === 1'b1};
+    budget_busy_history = {budget_busy_history[14:0], passing};
+    token = budget_token_history[flit_lag + token_lag];
+    reserved = budget_reserve_history[flit_lag + reserve_lag];
+    busy = budget_busy_history[flit_lag + slot_lag];
+    taken = ring_out_valid[l] === 1'b1 && ring_out_flit[l][31:0] == budget_flit;
+    if (taken && ring_out_src[l] != 5'(base))
+      fail($sformatf("%s lane: the pass-budget flit %0d leaves from stop %0d, expected u_stop0", name, budget_flit, ring_out_src[l]));
+
+    // the rule: every token under a reservation counts, free slot or not
+    if (token) begin
+      budget_tokens++;
+      if (reserved) budget_reserved_until = budget_tokens;
+      if (budget_due == 0) begin
+        if (reserved && budget_passed < budget_limit) budget_passed++;
+        else if (!busy) begin
+          budget_due = budget_tokens;
+          budget_spent = reserved;
+        end
+      end
+    end
+
+    // what the head did
+    if (taken && budget_taken == 0) begin
+      if (!token) fail($sformatf("%s lane: u_stop0's head for stop %0d injected in a cycle without its token", name, t));
+      budget_taken = budget_tokens;
+    end
+  endfunction
 
   // --------------------------------------------------------------------------
   // Per-cycle model
@@ -913,6 +987,7 @@ module quadrant_tb;
     if (checks_on)
       for (int l = 0; l < lanes; l++)
         if (ring_in_valid[l] === 1'b1) mark_entry(int'(ring_in_flit[l][31:0]));
+    if (budget_armed && rst_n) watch_budget();
 
     // ---- outside stops
     if (outer_rst) begin
@@ -923,6 +998,7 @@ module quadrant_tb;
           hist[l][s] = '0; hold[l][s] = HISTORY; last_lapse[l][s] = -1000; last_issue[l][s] = -1000;
           wcnt[l][s] = 0; wflag[l][s] = 0; wpass[l][s] = 0;
           stv_seen[l][s] = '0; res_seen[l][s] = '0;
+          token_withheld[l][s] = 0;
           sinkq[l][s].delete();
         end
     end else begin
@@ -981,7 +1057,7 @@ module quadrant_tb;
           // credit tracker
           open = $countones(hist[l][s][25:1]);
           pace = layer == ADDR && open > 2 && now - last_lapse[l][s] <= HISTORY;
-          issue = hold[l][s] == 0 && occ + open < depth && (!pace || now - last_issue[l][s] >= 3);
+          issue = hold[l][s] == 0 && !token_withheld[l][s] && occ + open < depth && (!pace || now - last_issue[l][s] >= 3);
           if (hist[l][s][25]) last_lapse[l][s] = now;
           if (issue) last_issue[l][s] = now;
           hist[l][s] = {hist[l][s][24:1], issue, 1'b0};
@@ -2050,6 +2126,79 @@ module quadrant_tb;
       $display("slow stop %0d, tile0/all address flits by 400-cycle window:%s", md(base - 1), line);
     end
     drain_and_check();
+    run_pass_budget();
+  endtask
+
+  // u_stop0's head waits for an outside stop whose tokens are withheld, and
+  // an outside head farther upstream reserves the same stop. The tokens then
+  // come almost back to back. The head must pass exactly 12 - k of them and
+  // take the next, and the reservation must still stand when it does, so
+  // that the budget and not a lapsed reservation ends the passing. The
+  // outside head takes the first token that u_stop0 passes, so it sits far
+  // enough upstream that its reservation outlasts the budget on the way back.
+  task automatic check_pass_budget(int layer, int dir, int distance, int reserver_distance, int requester);
+    int lane = lane_of(layer, dir);
+    int target = dir == EB ? md(base + distance) : md(base - distance);
+    int reserver = dir == EB ? md(target - reserver_distance) : md(target + reserver_distance);
+    int start;
+    string name = lane_name(lane);
+
+    clear_traffic();
+    token_withheld[lane][target] = 1;
+    cycles(HISTORY + TOKEN_REACH);
+    srcq[lane][reserver].push_back(new_flit(layer, ring * 32 + target, reserver, 0, 1));
+    budget_flit = new_flit(layer, ring * 32 + target, base, requester, 1);
+    tq[0][requester].push_back(budget_flit);
+    cycles(THRESHOLD_RESET + 30);
+    if (!res_in_hist[lane][0][target])
+      fail($sformatf("%s lane: no reservation for stop %0d reaches the quadrant from stop %0d", name, target, reserver));
+
+    budget_lane = lane;
+    budget_target = target;
+    budget_limit = TOKEN_REACH - distance;
+    budget_tokens = 0;
+    budget_passed = 0;
+    budget_due = 0;
+    budget_taken = 0;
+    budget_reserved_until = 0;
+    budget_spent = 0;
+    budget_token_history = '0;
+    budget_reserve_history = '0;
+    budget_busy_history = '0;
+    budget_armed = 1;
+    cycles(16);
+
+    // one gap after the second token, which the count must hold across
+    start = cyc;
+    token_withheld[lane][target] = 0;
+    cycles(2);
+    token_withheld[lane][target] = 1;
+    cycles(1);
+    token_withheld[lane][target] = 0;
+    while ((budget_taken == 0 || budget_due == 0) && cyc - start < 200) cycles(1);
+    cycles(20);
+    budget_armed = 0;
+
+    $display("pass budget, %s lane: u_stop0's head for stop %0d, %0d hops away, took token %0d, the rule gives %0d; reservation stood to token %0d of %0d",
+             name, target, distance, budget_taken, budget_due, budget_reserved_until, budget_tokens);
+    if (budget_taken == 0)
+      fail($sformatf("%s lane: u_stop0's head for stop %0d passed all %0d tokens it saw, expected it to pass %0d and take the next",
+                     name, target, budget_tokens, budget_due > 0 ? budget_due - 1 : budget_limit));
+    else if (budget_taken != budget_due)
+      fail($sformatf("%s lane: u_stop0's head for stop %0d, %0d hops away, passed %0d tokens under the reservation, expected %0d",
+                     name, target, distance, budget_taken - 1, budget_due > 0 ? budget_due - 1 : budget_limit));
+    if (budget_due > 0 && !budget_spent)
+      fail($sformatf("%s lane: the reservation for stop %0d fell after %0d tokens, before u_stop0's budget of %0d ran out",
+                     name, target, budget_due - 1, budget_limit));
+    drain_and_check();
+  endtask
+
+  // every lane of u_stop0, each toward a stop outside the quadrant
+  task automatic run_pass_budget();
+    check_pass_budget(DATA, EB, 6, 11, 1);
+    check_pass_budget(ADDR, EB, 7, 12, 0);
+    check_pass_budget(DATA, WB, 3, 10, 2);
+    check_pass_budget(ADDR, WB, 6, 11, 0);
   endtask
 
   task automatic check_error_bits(logic [2:0] expected [4], string when);
@@ -2449,6 +2598,7 @@ module quadrant_tb;
       "bridge_reset":   begin watchdog = 12000; run_bridge_reset(); end
       "registers":      begin watchdog = 12000; run_registers(); end
       "random":         begin watchdog = 16000; run_random(); end
+      "pass_budget":    begin watchdog = 6000; run_pass_budget(); end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
