@@ -155,7 +155,13 @@ export POST_CTS_TCL = $(QUADRANT_FLOW)/cts_repair.tcl
 # router takes for blocked over a partition, so their guides are laid by
 # script after global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/tap_guides.tcl
+export POST_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/global_route_post.tcl
+# The flow's repair after global routing runs before those guides exist and
+# times the H-tree's legs and taps with no wire: in qt-10 it read -112.7 ps
+# at the partitions' inputs, where every net estimated from the placement
+# gives -1.9 ps, and its hold buffers answered partition clocks 119 ps too
+# early. The repair after the tree stands, and the routed ECO follows.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # final
