@@ -35,8 +35,9 @@ SIGNOFF FAIL, with setup open at -15.1 ps and 101 slew misses that the
 threshold-swap ECO cannot take (see below); every own check passes on it. The
 quadrant was last routed in qt-8, against partition views that have since
 been found too fast, and has been run again only to global routing (qt-10,
-on the views of rs-17's clock tree), which showed that the flow's repair
-after global routing timed the H-tree without its wires. The figures below
+on the views of rs-17's clock tree, and qt-11 on rs-18's routed views),
+which showed that the flow's repair after global routing timed the H-tree
+without its wires. The figures below
 are as of commit 48e173d and later unless a row names an older run. Timing
 is at SS with 5% OCV and 25 ps of uncertainty.
 
@@ -50,7 +51,7 @@ is at SS with 5% OCV and 25 ps of uncertainty.
 | Power, `ring_stop` at the workload | none set | 111.1 mW at TT | rs-18, 48e173d |
 | Sign-off, `quadrant` | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (DRC, LVS, routing, clocks, exceptions, sdc, coverage, gatesim among them); `levels` fails; crossings, electrical, slack, equiv, rtl, IR, mutants and goals open | qt-8, b80242a (run at b53595d) |
 | Setup and hold, `quadrant`, routed | 0 | sign-off setup -13.9 ps at SS (20 endpoints), hold -15.8 ps at SS and -32.8 ps at FF (1,378 endpoints), both against the faulty views | qt-8, b80242a |
-| Setup and hold, `quadrant`, global route, corrected views | 0 | estimated from the placement: setup -2.6 ps at SS (TNS -7 ps), hold -20.7 ps at FF (a strap input); 0 overflow. The flow's own repair after global routing read -112.7 ps, because its parasitics leave out the H-tree (see the run records) | qt-10b, e8fe777, on rs-17's tree views |
+| Setup and hold, `quadrant`, global route, corrected views | 0 | estimated from the placement: setup 0.0 ps at SS, hold -8.4 ps at FF (TNS -0.07 ns, a ring input into `u_stop3`); 0 overflow. The flow's own repair after global routing read -112.7 ps in qt-10, because its parasitics leave out the H-tree (see the run records) | qt-11, e8fe777, on rs-18's routed views |
 | Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 iterations (3 h 21 min); DRC passes | qt-8, b80242a |
 | Flat timing, both levels, extracted | 0 | setup -191.7 ps at SS, hold -35.3 ps at FF (own check fails; the partition's views were too fast, see above) | qt-8 with rs-12 |
 | IR drop, `quadrant` | at most 1.5% at the top | VDD 3.07%, VSS 4.97% at a 50 um bump pitch; 2.62% and 2.61% at 25 um; worst at the partitions' centres | qt-8, b80242a |
@@ -63,8 +64,8 @@ is at SS with 5% OCV and 25 ps of uncertainty.
 | Hold buffers | under 10% of standard-cell area | 2.58% in the partition; 1.93% in the top after global routing | rs-18; qt-8 |
 | SLVT share | at most 28% of cells | 5.7% in the partition; 6.1% in the top, 5.6% over the quadrant | rs-18; qt-8 |
 | Partition clock | insertion and skew | 272.4 ps and 54.3 ps at SS, 169.5 ps and 41.7 ps at FF (extracted; own check passes) | rs-18 |
-| Tap spread | within 15 ps at SS and FF | extracted, SS: partitions 23.4 ps (the legs were routed on M4, the west ones slower), 105.3 ps with the bridge tap (own check fails); qt-10 estimated: 1.6 ps (SS) and 1.2 ps (FF) among the partitions, 58.1 and 47.2 ps with the bridge tap, whose tree is 65 ps deeper than a partition's | qt-8, b80242a; qt-10, a402adb |
-| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 498.8 to 659.9 ps, flat skew 161.1 ps (own check fails); qt-10 estimated: 532.9 to 593.2 ps (means 557.4 in the partitions, 565.2 in the bridge) | qt-8, b80242a; qt-10, a402adb |
+| Tap spread | within 15 ps at SS and FF | extracted, SS: partitions 23.4 ps (the legs were routed on M4, the west ones slower), 105.3 ps with the bridge tap (own check fails); qt-11 estimated: 0.9 ps (SS) and 0.7 ps (FF) among the partitions, 56.3 and 45.3 ps with the bridge tap, whose tree is about 65 ps deeper than a partition's | qt-8, b80242a; qt-11, e8fe777 |
+| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 498.8 to 659.9 ps, flat skew 161.1 ps (own check fails); qt-11 estimated: 519.1 to 585.4 ps (means 555.1 in the partitions, 560.1 in the bridge) | qt-8, b80242a; qt-11, e8fe777 |
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle) | bench workload, 242f417 |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model: 0.463) | bench workload, 242f417 |
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 242f417 |
@@ -85,9 +86,9 @@ is at SS with 5% OCV and 25 ps of uncertainty.
 - The quadrant has not been routed since qt-8, whose sign-off (SIGNOFF FAIL,
   `levels` failed, eight checks open) ran against partition views that
   lacked their extraction. It must now be built on rs-18's routed views,
-  routed, its timing ECO run (hold is estimated at -20.7 ps at FF on a strap
-  input after global routing), and signed off with flat timing and the own
-  checks. The crossings fix (53e2ef8), the buffered `scan_out` ports
+  routed, its timing ECO run, and signed off with flat timing and the own
+  checks. qt-11 has been built on those views to global routing: setup met
+  and hold at -8.4 ps at FF in the estimates, no overflow. The crossings fix (53e2ef8), the buffered `scan_out` ports
   (de5ab48) and the H-tree legs on M6 (ea587c3) are in the flow but not yet
   in a routed top.
 - The flow's own repair after global routing ran before the script lays
@@ -108,8 +109,8 @@ is at SS with 5% OCV and 25 ps of uncertainty.
   2.6% at 25 um) is worst at the partitions' centres. The partition's own
   drop has halved since (rs-14: 0.74%), but the top's M8 and M9 mesh needs
   to be denser to reach 1.5%.
-- The top's clock: the partition taps lie within 1.6 ps of each other in the
-  estimates (qt-10), but the bridge tap leads them by 58.1 ps, because the
+- The top's clock: the partition taps lie within 0.9 ps of each other in the
+  estimates (qt-11), but the bridge tap leads them by 56.3 ps, because the
   bridge's own tree is 65 ps deeper than a partition's (eight levels below
   its tap for 2,871 free registers and 74 clock gates), so the tap spread
   with the bridge misses while the registers are balanced.
