@@ -541,13 +541,13 @@ rs-12 routed at 60.6% in that outline, so the partition is sized with the
 flow's growth from rs-14 on, and the quadrant follows (floorplan of qt-10,
 with the top's register block on the stops' field bits):
 
-.. table:: Die outline from rs-14 on (ring_stop runs rs-14 and rs-16, quadrant floorplan qt-10)
+.. table:: Die outline from rs-14 on (ring_stop runs rs-14 to rs-18, quadrant floorplans qt-10 and qt-11)
 
    ============================== ============================================= ==============
    Item                           Derivation                                    Size
    ============================== ============================================= ==============
    ``ring_stop`` die              core 134.568 x 110.700 um plus 1.08 um margin 136.728 x 112.860 um
-   ``ring_stop`` area             54% after global routing in rs-14 and rs-16   15,431 um2
+   ``ring_stop`` area             53.7% routed in rs-18, 54% at global route    15,431 um2
    Bridge region                  7,361 um2 cells, 2,809 um2 macros, taps, 52%  177.984 um wide
    Edge channels, west and east   repeaters and port buffers                    6.912 um each
    Channels between partitions    repeaters and clock buffers                   6.696 um each
