@@ -32,14 +32,14 @@ precomputed increment, and the hop-distance lookup of ring arrivals is an
 AND-OR over the decoded source (commit 48e173d). The partition on that RTL
 (rs-18) is routed to GDS with no violation and has a full `signoff run`:
 SIGNOFF FAIL, with setup open at -15.1 ps and 101 slew misses that the
-threshold-swap ECO cannot take (see below); every own check passes on it. The
-quadrant was last routed in qt-8, against partition views that have since
-been found too fast, and has been run again only to global routing (qt-10,
-on the views of rs-17's clock tree, and qt-11 on rs-18's routed views),
-which showed that the flow's repair after global routing timed the H-tree
-without its wires. The figures below
-are as of commit 48e173d and later unless a row names an older run. Timing
-is at SS with 5% OCV and 25 ps of uncertainty.
+threshold-swap ECO cannot take (see below), and the project's own partition
+checks pass on it. The quadrant was last routed in qt-8, against partition
+views that have since been found too fast. It has been run again only to
+global routing: qt-10 on the views of rs-17's clock tree, which showed that
+the flow's repair after global routing timed the H-tree without its wires,
+and qt-11 on rs-18's routed views. The figures below are as of commit
+48e173d and later unless a row names an older run. Timing is at SS with 5%
+OCV and 25 ps of uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
