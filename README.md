@@ -157,8 +157,9 @@ KLayout, Verilator, Icarus Verilog, Python 3 with pytest, and Debian's
 The test command is `make ci`. It runs the design, testbench, coverage and
 mutant checks at both levels, the reference-model tests, `ring_stop` through
 placement with its abstract, early sign-off at both levels and the floorplan
-check, and ends with a line of passed and failed steps. The CI run of
-commit b53595d passed in 2,433 s (41 minutes).
+check, and ends with a line of passed and failed steps. `make ci` on a
+clean clone of commit 6d3f27c, with an empty HOME and 12 cores, passed all
+nine steps in 1,736 s (29 minutes).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
