@@ -51,11 +51,18 @@ ring_stop-final: ring_stop-route
 		-rd image=$(RING_STOP_WORK)/ring_stop_final.png -rd width=1600 -rd height=1322 \
 		-r flow/ring_stop/layout_image.py
 
-# Timing ECO on the routed database, as the flow variant eco
-# It starts from the base variant's filled database and hands its own to the
-# flow's final report and GDS merge.
+# Timing ECO on the routed database, as the flow variant eco: threshold
+# swaps (eco.tcl, eco_apply.tcl), then buffers and sizing for slew, setup
+# and hold with incremental routing (eco_repair.tcl, eco_route.tcl). It starts from the base
+# variant's filled database and hands its own to the flow's final report and
+# GDS merge.
 RING_STOP_ECO_RESULTS = $(RING_STOP_WORK)/results/asap7/ring_stop/eco
 RING_STOP_ECO_SETUP_MARGIN ?= 5
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone,
+# so the block's repair keeps that margin.
+RING_STOP_ECO_HOLD_MARGIN ?= 5
+# repeaters on wires longer than this (um) on failing setup paths
+RING_STOP_ECO_REPEATER_LENGTH ?= 40
 
 ring_stop-eco: ring_stop-final
 	mkdir -p $(RING_STOP_ECO_RESULTS)
@@ -66,6 +73,9 @@ ring_stop-eco: ring_stop-final
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco RING_STOP_ECO_SETUP_MARGIN=$(RING_STOP_ECO_SETUP_MARGIN) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
+	$(RING_STOP_MAKE) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(RING_STOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RING_STOP_ECO_HOLD_MARGIN) \
+		ECO_REPEATER_LENGTH=$(RING_STOP_ECO_REPEATER_LENGTH) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+	$(RING_STOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	klayout -zz -rd gds=$(RING_STOP_ECO_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \

@@ -55,8 +55,12 @@ quadrant-final: quadrant-route
 		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
 
 # Timing ECO on the routed database, as the flow variant eco, with the
-# partition's scripts: threshold-voltage swaps only, so no wire moves
+# partition's scripts: threshold-voltage swaps, then buffers and sizing for
+# slew, setup and hold with incremental routing
 QUADRANT_ECO_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco
+QUADRANT_ECO_SETUP_MARGIN ?= 0
+QUADRANT_ECO_HOLD_MARGIN ?= 2
+QUADRANT_ECO_REPEATER_LENGTH ?= 60
 
 .PHONY: quadrant-eco
 
@@ -68,6 +72,9 @@ quadrant-eco: quadrant-final
 	cp $(QUADRANT_RESULTS)/5_route.sdc $(QUADRANT_ECO_RESULTS)/5_route.sdc
 	$(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
+	$(QUADRANT_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(QUADRANT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(QUADRANT_ECO_HOLD_MARGIN) \
+		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+	$(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	$(QUADRANT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \

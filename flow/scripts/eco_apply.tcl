@@ -31,4 +31,5 @@ while {[gets $swaps line] >= 0} {
 close $swaps
 utl::info FLW 942 "eco: $count flavour swaps applied"
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# eco_repair.tcl takes it on from here
+write_db $::env(RESULTS_DIR)/6_0_eco_swapped.odb

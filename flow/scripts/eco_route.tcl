@@ -1,0 +1,38 @@
+# Routed repair ECO, second step: detailed routing of the nets that
+# eco_repair.tcl changed, then fill
+#
+# Reads 6_0_eco_repaired.odb and writes 6_1_fill.odb for the flow's final
+# report and GDS merge.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_repaired.odb 6_0_eco.sdc
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+    utl::error FLW 955 "eco_route: 6_0_eco_repaired.odb has no global routes"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_route_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::error FLW 952 "eco_route: $violations routing violations left"
+}
+if {![design_is_routed]} {
+    utl::error FLW 953 "eco_route: the design has unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_route_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -172,12 +172,12 @@ SIGNOFF PASS. It takes several hours and runs outside CI.
 | `make ring_stop-place` | `ring_stop` from RTL through detailed placement |
 | `make ring_stop-abstract` | the partition's LEF and one Liberty view per corner |
 | `make ring_stop-final` | `ring_stop` through clock tree, routing and GDS |
-| `make ring_stop-eco` | the partition's timing ECO on the routed database (threshold-voltage swaps only) |
+| `make ring_stop-eco` | the partition's timing ECO on the routed database: threshold-voltage swaps, then buffers, repeaters and sizing for slew, setup and hold with incremental global and detailed routing |
 | `make quadrant-place` | the top through detailed placement with the partition abstract |
 | `make quadrant-cts`, `quadrant-route`, `quadrant-final` | the top's H-tree and clock tree, routing and GDS |
 | `make checks` | own checks on the routed databases: hold-buffer share, utilization, channels, Vt mix, clock tree, flat timing |
 | `make scan-shift`, `make reset-xprop`, `make scan-in-xprop` | scan flush of every chain, the four-state reset simulation (Icarus), and the four-state check that unknown partition scan inputs change no state in functional mode |
-| `make quadrant-eco` | the top's timing ECO on the routed database (threshold-voltage swaps only) |
+| `make quadrant-eco` | the top's timing ECO on the routed database, in the same steps as the partition's |
 | `make signoff` | everything above from a clean checkout, then sign-off |
 | `make model` | the Murphi models, outside CI (about seven minutes) |
 | `make function` | design and testbench checks of both levels |
