@@ -2,19 +2,19 @@ name,figure,value
 quadrant,bench_bridge_latency_cycles,4
 quadrant,bench_stop_addr_flits_per_cycle,0.431
 quadrant,bench_stop_data_gbytes_per_s,38.35
-quadrant,cell_area_um2,8837.42
-quadrant,core_area_um2,90073.6
-quadrant,die_area_um2,92003.7
+quadrant,cell_area_um2,8804.13
+quadrant,core_area_um2,97165.8
+quadrant,die_area_um2,99151
 quadrant,excepted_endpoints,52
 quadrant,exceptions,8
-quadrant,hold_slack_ns,-0.032832
+quadrant,hold_slack_ns,-0.036695
 quadrant,max_delays_ns,7.418
 quadrant,period_ns,0.833
-quadrant,power_mw,566.45
-quadrant,setup_slack_ns,-0.013872
-quadrant,synth_cells,37129
-quadrant,timed_endpoints,80516
-quadrant,wire_length_um,815619
+quadrant,power_mw,568.059
+quadrant,setup_slack_ns,-0.063851
+quadrant,synth_cells,37001
+quadrant,timed_endpoints,80372
+quadrant,wire_length_um,760111
 ring_stop,bench_bridge_latency_cycles,4
 ring_stop,bench_stop_addr_flits_per_cycle,0.431
 ring_stop,bench_stop_data_gbytes_per_s,38.35

@@ -112,8 +112,11 @@ if {$repeater_length ne ""} {
     }
     figures "after the repeaters (their nets estimated)"
 }
+# Setup repair sizes gates. Cloning is left out: a clone's new nets have no
+# parasitics in this session, and in rs-19 a clone placed 50 um from its
+# driver read -69 ps once extracted, against +1 ps here.
 if {$setup_margin ne ""} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
 }
 if {$hold_margin ne ""} {
     repair_timing -hold -hold_margin $hold_margin -verbose

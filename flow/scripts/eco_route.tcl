@@ -20,7 +20,35 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+# The router can stop in pin access with DRT-1231 on a pin whose net the
+# repair did not touch (qt-11: two scan-enable pins next to new cells). Those
+# nets lose their wires too, and the router runs again, up to three times.
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+    with_output_to_variable route_log { detailed_route {*}$route_args }
+    puts $route_log
+    if {![regexp {\[ERROR } $route_log]} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+        utl::error FLW 956 "eco_route: detailed routing failed (attempt $attempt), see the lines above"
+    }
+    set cleared 0
+    foreach {match pin} $pins {
+        set pin [string map {\\ {}} $pin]
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 957 "eco_route: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    utl::info FLW 958 "eco_route: [expr {[llength $pins] / 2}] pins without access, $cleared nets cleared; routing again"
+}
 
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
