@@ -25,9 +25,14 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # nets lose their wires too, and the router runs again, up to three times.
 set block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
-    with_output_to_variable route_log { detailed_route {*}$route_args }
+    # with_output_to_variable runs its body in a procedure of its own, where
+    # route_args is unknown, and returns its errors: redirect here instead.
+    sta::redirect_string_begin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [sta::redirect_string_end]
     puts $route_log
-    if {![regexp {\[ERROR } $route_log]} break
+    if {!$failed} break
+    puts "detailed_route: $message"
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$attempt >= 3 || [llength $pins] == 0} {
         utl::error FLW 956 "eco_route: detailed routing failed (attempt $attempt), see the lines above"
