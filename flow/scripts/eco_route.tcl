@@ -39,9 +39,14 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set cleared 0
     foreach {match pin} $pins {
-        set pin [string map {\\ {}} $pin]
+        # The database keeps the escapes that the message prints
+        # (g_entry\[5\]), so the name is looked up as printed first.
         set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
         if {$inst eq "NULL"} {
             utl::error FLW 957 "eco_route: no instance for pin $pin"
         }
