@@ -41,7 +41,9 @@ spread with the bridge, flat setup and flat hold do not. The timing ECO now
 has a routed repair step (buffers, repeaters, sizing, hold buffers with
 incremental routing); its first trial on the partition (rs-19) cleared the
 slew misses but lost setup to a badly placed clone (-69.3 ps), and the
-repeat without cloning (rs-20) and the top's ECO were still running when
+repeat without cloning (rs-20) took the partition to -1.1 ps of setup, -0.7
+ps of hold and two slew misses (from -13.9 ps and 101) in the flow's final
+report. rs-20's sign-off and the top's ECO routing were still running when
 these figures were written. The figures below are from runs on commit
 273dab5 or earlier, as each row names. Timing is at SS with 5% OCV and 25 ps
 of uncertainty.
@@ -49,9 +51,9 @@ of uncertainty.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, `ring_stop` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, RTL, crossings, clocks, IR, power and gate-level simulation among them); electrical fails on 101 slew misses; slack (-15.1 ps) and mutants (25 of 30 at that commit, before the pass-budget checks) are open | rs-18, 48e173d |
-| Setup at SS, `ring_stop`, routed | 0 | sign-off -15.1 ps (16 of 18,579 endpoints, 0.04 ns in all), a west ring token input into the data arbiter; rs-14 read -49.8 ps | rs-18, 48e173d |
+| Setup at SS, `ring_stop`, routed | 0 | rs-20, flow's final report: -1.1 ps (5 endpoints, TNS -0.002 ns); rs-18's sign-off -15.1 ps | rs-20, 87e5ef9; rs-18, 48e173d |
 | Setup at SS, `ring_stop`, global route | 0 | -6.1 ps (TNS -0.01 ns), from -30.4 ps in rs-17, by the hop lookup's AND-OR | rs-18, 48e173d |
-| Hold, `ring_stop`, routed | 0 | met at every corner (+0.0 ps after the ECO's 16 hold swaps) | rs-18, 48e173d |
+| Hold, `ring_stop`, routed | 0 | rs-20: -0.7 ps at one register-file write-data pin (its 135 hold buffers keep 5 ps elsewhere); rs-18 met at every corner | rs-20, 87e5ef9; rs-18 |
 | IR drop, `ring_stop` | at most 1.0% | 0.63% on VDD and on VSS, worst at a macro clock buffer (rs-14: 0.74%, rs-12: 1.46%) | rs-18, 48e173d; rs-14 |
 | Power, `ring_stop` at the workload | none set | 111.1 mW at TT | rs-18, 48e173d |
 | Sign-off, `quadrant` | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (DRC, LVS, routing, clocks, exceptions, constrained, sdc, coverage, gatesim, power among them); structure (24 constant `reg_rdata` bits, now listed), crossings and electrical (left-over pending rows, now removed; slew open) and `levels` (rs-18) fail; slack, IR, equiv, rtl, mutants and goals open | qt-11 on rs-18, run at 273dab5 |
@@ -81,13 +83,14 @@ of uncertainty.
 
 ## Open items
 
-- Neither level is signed off. The partition's sign-off (rs-18) fails on
-  101 slew misses and has setup open at -15.1 ps. The routed repair step of
-  the ECO cleared the slew misses in rs-19 (two left at 0.327 and 0.323 ns)
-  but its setup repair cloned a gate 50 um from its driver, in a session
-  that has no parasitics for new nets, and the extracted result read -69.3
-  ps; cloning is now left out, and rs-20 repeats the step that way. rs-19 was
-  not signed off.
+- Neither level is signed off. The partition's last complete sign-off
+  (rs-18) fails on 101 slew misses and has setup open at -15.1 ps. The
+  routed repair step of the ECO cleared the slew misses in rs-19 but its
+  setup repair cloned a gate 50 um from its driver, in a session that has no
+  parasitics for new nets (-69.3 ps extracted); with cloning left out, rs-20
+  reads -1.1 ps of setup, -0.7 ps of hold and two slew misses (0.327 and
+  0.323 ns) in the flow's final report, which a second ECO round should
+  take. The top (qt-11) still holds rs-18's layout and views.
 - The quadrant (qt-11, on rs-18's routed views) is routed with no violation
   and signed off in full before its timing ECO: setup -63.9 ps at SS, where
   `u_stop2`'s eject registers feed the bridge's westbound datapath, whose
