@@ -41,21 +41,22 @@ spread with the bridge, flat setup and flat hold do not. The timing ECO now
 has a routed repair step (buffers, repeaters, sizing, hold buffers with
 incremental routing); its first trial on the partition (rs-19) cleared the
 slew misses but lost setup to a badly placed clone (-69.3 ps), and the
-repeat without cloning (rs-20) took the partition to -1.1 ps of setup, -0.7
-ps of hold and two slew misses (from -13.9 ps and 101) in the flow's final
-report. rs-20's sign-off and the top's ECO routing were still running when
-these figures were written. The figures below are from runs on commit
-273dab5 or earlier, as each row names. Timing is at SS with 5% OCV and 25 ps
-of uncertainty.
+repeat without cloning (rs-20) has a full `signoff run`: SIGNOFF OPEN, 25
+checks pass, with setup at -2.2 ps (13 endpoints) and two slew pins at SS
+(0.327 and 0.324 ns) open on their pending rows. The top's ECO routing (its
+repair step done) had not finished when these figures were written, and the top has not yet been
+built on rs-20's views. The figures below are from runs on commit 87e5ef9
+or earlier, as each row names. Timing is at SS with 5% OCV and 25 ps of
+uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `ring_stop` | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, equivalence, RTL, crossings, clocks, IR, power and gate-level simulation among them); electrical fails on 101 slew misses; slack (-15.1 ps) and mutants (25 of 30 at that commit, before the pass-budget checks) are open | rs-18, 48e173d |
-| Setup at SS, `ring_stop`, routed | 0 | rs-20, flow's final report: -1.1 ps (5 endpoints, TNS -0.002 ns); rs-18's sign-off -15.1 ps | rs-20, 87e5ef9; rs-18, 48e173d |
+| Sign-off, `ring_stop` | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS, routing, equivalence, RTL, crossings, clocks, IR, power, mutants and gate-level simulation among them); slack (-2.2 ps) and electrical (2 slew pins at SS) open. rs-18 before the routed repair ECO: SIGNOFF FAIL on 101 slew pins | rs-20, 87e5ef9; rs-18, 48e173d |
+| Setup at SS, `ring_stop`, routed | 0 | sign-off -2.2 ps (13 of 18,579 endpoints, 0.013 ns in all), a west ring input into a data lane; rs-18 -15.1 ps | rs-20, 87e5ef9; rs-18, 48e173d |
 | Setup at SS, `ring_stop`, global route | 0 | -6.1 ps (TNS -0.01 ns), from -30.4 ps in rs-17, by the hop lookup's AND-OR | rs-18, 48e173d |
-| Hold, `ring_stop`, routed | 0 | rs-20: -0.7 ps at one register-file write-data pin (its 135 hold buffers keep 5 ps elsewhere); rs-18 met at every corner | rs-20, 87e5ef9; rs-18 |
-| IR drop, `ring_stop` | at most 1.0% | 0.63% on VDD and on VSS, worst at a macro clock buffer (rs-14: 0.74%, rs-12: 1.46%) | rs-18, 48e173d; rs-14 |
-| Power, `ring_stop` at the workload | none set | 111.1 mW at TT | rs-18, 48e173d |
+| Hold, `ring_stop`, routed | 0 | met at every corner in sign-off (the flow's own report, both corners in one session, reads -0.7 ps at one register-file write-data pin) | rs-20, 87e5ef9 |
+| IR drop, `ring_stop` | at most 1.0% | 0.63% on VDD and on VSS, worst at a macro clock buffer (rs-14: 0.74%, rs-12: 1.46%) | rs-20, 87e5ef9; rs-18 |
+| Power, `ring_stop` at the workload | none set | 111.2 mW at TT | rs-20, 87e5ef9 |
 | Sign-off, `quadrant` | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (DRC, LVS, routing, clocks, exceptions, constrained, sdc, coverage, gatesim, power among them); structure (24 constant `reg_rdata` bits, now listed), crossings and electrical (left-over pending rows, now removed; slew open) and `levels` (rs-18) fail; slack, IR, equiv, rtl, mutants and goals open | qt-11 on rs-18, run at 273dab5 |
 | Setup and hold, `quadrant`, routed | 0 | sign-off before the top's timing ECO: setup -63.9 ps at SS (327 endpoints, 8.22 ns), from `u_stop2` into the bridge's westbound datapath; hold -11.3 ps at SS, -36.7 ps at FF (90 endpoints), on a scan shift path in the bridge | qt-11, 273dab5 |
 | Setup and hold, `quadrant`, global route | 0 | estimated from the placement: setup 0.0 ps at SS, hold -8.4 ps at FF; 0 overflow (routing then lost 64 ps of setup) | qt-11, e8fe777 |
@@ -78,19 +79,18 @@ of uncertainty.
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 242f417 |
 | Testbench | every run passes | 12 of 12 pass, the starvation run with the pass-budget checks; gate-level 24 of 24 at both levels | 0f7b44a; qt-11 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 0f7b44a |
-| Mutants | 85% of 30, 70% of 20 in control | ring_stop 26 of 30 (passes) and 17 of 20; quadrant 23 of 30 and 17 of 20 | 0f7b44a |
+| Mutants | 85% of 30, 70% of 20 in control | ring_stop 26 of 30 (passes) and 17 of 20; quadrant 23 of 30 and 17 of 20 | rs-20's and qt-11's sign-off runs |
 | Protocol models | no counterexample | three models pass `make model` | 5e2e8f7 |
 
 ## Open items
 
-- Neither level is signed off. The partition's last complete sign-off
-  (rs-18) fails on 101 slew misses and has setup open at -15.1 ps. The
-  routed repair step of the ECO cleared the slew misses in rs-19 but its
-  setup repair cloned a gate 50 um from its driver, in a session that has no
-  parasitics for new nets (-69.3 ps extracted); with cloning left out, rs-20
-  reads -1.1 ps of setup, -0.7 ps of hold and two slew misses (0.327 and
-  0.323 ns) in the flow's final report, which a second ECO round should
-  take. The top (qt-11) still holds rs-18's layout and views.
+- Neither level is signed off. The partition (rs-20) is SIGNOFF OPEN:
+  setup -2.2 ps on 13 endpoints and two slew pins at SS (0.327 and 0.324
+  ns), which a second ECO round should take. The routed repair step first
+  cloned a gate 50 um from its driver (rs-19, -69.3 ps extracted), in a
+  session that has no parasitics for new nets; cloning is now left out. The
+  top (qt-11) still holds rs-18's layout and views, so its `levels` check
+  reads rs-18's FAIL; it has to be built on rs-20's views.
 - The quadrant (qt-11, on rs-18's routed views) is routed with no violation
   and signed off in full before its timing ECO: setup -63.9 ps at SS, where
   `u_stop2`'s eject registers feed the bridge's westbound datapath, whose
