@@ -21,7 +21,7 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop in pin access with DRT-1231 on a pin whose net the
-# repair did not touch (qt-11: two scan-enable pins next to new cells). Those
+# repair did not touch (qt-11: scan-enable pins of bridge registers). Those
 # nets lose their wires too, and the router runs again, up to three times.
 set block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {

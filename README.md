@@ -44,8 +44,8 @@ slew misses but lost setup to a badly placed clone (-69.3 ps), and the
 repeat without cloning (rs-20) has a full `signoff run`: SIGNOFF OPEN, 25
 checks pass, with setup at -2.2 ps (13 endpoints) and two slew pins at SS
 (0.327 and 0.324 ns) open on their pending rows. The top's ECO routing (its
-repair step done) had not finished when these figures were written, and the top has not yet been
-built on rs-20's views. The figures below are from runs on commit 87e5ef9
+repair step done) was stopped unfinished, and the top has not yet been built
+on rs-20's views. The figures below are from runs on commit 87e5ef9
 or earlier, as each row names. Timing is at SS with 5% OCV and 25 ps of
 uncertainty.
 
@@ -97,10 +97,11 @@ uncertainty.
   registers the bridge tree clocks 26 to 36 ps ahead of the partitions'; hold
   -36.7 ps at FF on a scan shift path in the bridge; 45 slew misses at SS.
   The ECO's swaps and repair step ran (in its estimates hold +2.0 ps, slew 0,
-  setup -51.6 ps); its routing stopped on `DRT-1231` at two scan-enable pins
-  that the repair had not touched, and `eco_route.tcl` now clears such nets
-  and routes again. That run had not finished when these figures were
-  written.
+  setup -51.6 ps); its routing stopped on `DRT-1231` at scan-enable pins of
+  bridge registers that the repair had not touched. `eco_route.tcl` now
+  clears such nets and routes again (three passes at most); on qt-11 the
+  second pass met a third such pin and the third pass was stopped unfinished
+  at the end of the session, so no ECO'd top exists yet.
 - The bridge's clock tree is deeper than a partition's (eight levels below
   its tap), so its tap leads the partitions' by 26 to 36 ps (own check
   fails at 15 ps) while the registers are balanced; the setup miss above
