@@ -168,8 +168,9 @@ The test command is `make ci`. It runs the design, testbench, coverage and
 mutant checks at both levels, the reference-model tests, `ring_stop` through
 placement with its abstract, early sign-off at both levels and the floorplan
 check, and ends with a line of passed and failed steps. `make ci` on a
-clean clone of commit 6d3f27c, with an empty HOME and 12 cores, passed all
-nine steps in 1,736 s (29 minutes).
+clean clone of commit cfa2114, with an empty HOME and `CI_CORES=8` (beside a
+router on 7 threads), passed all nine steps in 30 minutes; the commits after
+it change only the README, the run records and a comment in a flow script.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
