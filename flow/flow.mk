@@ -79,6 +79,13 @@ for attempt in 1 2 3; do \
 done
 endef
 
+# Free sites on each side of a new or resized cell in the partition's ECO
+# rounds. rs-21's rounds placed without padding and routed clean in all
+# three rounds; rs-22's second round, with one site, stopped on DRT-1231 at
+# an untouched scan-enable pin. So the partition places without padding;
+# the retry in ECO_ROUTE_RUNS stays for a pin without access.
+RING_STOP_ECO_PLACEMENT_PADDING ?= 0
+
 ring_stop-eco: ring_stop-final
 	mkdir -p $(RING_STOP_ECO_RESULTS)
 	cp $(RING_STOP_RESULTS)/6_1_fill.odb $(RING_STOP_ECO_RESULTS)/6_0_eco.odb
@@ -89,7 +96,7 @@ ring_stop-eco: ring_stop-final
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(RING_STOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RING_STOP_ECO_HOLD_MARGIN) \
-		ECO_REPEATER_LENGTH=$(RING_STOP_ECO_REPEATER_LENGTH) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+		ECO_PLACEMENT_PADDING=$(RING_STOP_ECO_PLACEMENT_PADDING) ECO_REPEATER_LENGTH=$(RING_STOP_ECO_REPEATER_LENGTH) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
 	$(call ECO_ROUTE_RUNS,$(RING_STOP_ECO_RESULTS),$(RING_STOP_MAKE) FLOW_VARIANT=eco)
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	klayout -zz -rd gds=$(RING_STOP_ECO_RESULTS)/6_final.gds \
@@ -118,7 +125,7 @@ ring_stop-eco2: ring_stop-eco
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco2 ECO_SETUP_MARGIN=$(RING_STOP_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(RING_STOP_ECO2_HOLD_MARGIN) \
-		ECO_SLEW_MARGIN=$(RING_STOP_ECO2_SLEW_MARGIN) ECO_REPEATER_LENGTH=$(RING_STOP_ECO_REPEATER_LENGTH) \
+		ECO_SLEW_MARGIN=$(RING_STOP_ECO2_SLEW_MARGIN) ECO_PLACEMENT_PADDING=$(RING_STOP_ECO_PLACEMENT_PADDING) ECO_REPEATER_LENGTH=$(RING_STOP_ECO_REPEATER_LENGTH) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
 	$(call ECO_ROUTE_RUNS,$(RING_STOP_ECO2_RESULTS),$(RING_STOP_MAKE) FLOW_VARIANT=eco2)
 	$(RING_STOP_MAKE) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds

@@ -40,6 +40,11 @@ quadrant-place: quadrant-size
 
 # Each stage writes its database, and the flow restarts from the first one
 # that is out of date.
+# The top's pictures show M2 to M7 only (M2 blue, M3 green, M4 red, M5
+# orange, M6 purple, M7 cyan, by GDS layer): with every layer drawn, the
+# density fill hides the routing and only the cell outlines read.
+QUADRANT_PICTURE_METALS ?= 20/0,30/0,40/0,50/0,60/0,70/0
+
 quadrant-cts: quadrant-place
 	$(QUADRANT_ORFS) cts
 	cat $(QUADRANT_REPORTS)/4_quadrant_clock.rpt
@@ -51,7 +56,7 @@ quadrant-final: quadrant-route
 	$(QUADRANT_ORFS) finish
 	klayout -zz -rd gds=$(QUADRANT_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 \
+		-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
 		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
 
 # The top from its tree to its GDS on views given by QUADRANT_VIEWS, with the
@@ -72,7 +77,7 @@ quadrant-layout:
 	$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_GRT_THREADS) do-finish do-gds
 	klayout -zz -rd gds=$(QUADRANT_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 \
+		-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
 		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
 
 # Timing ECO on the routed database, as the flow variant eco, with the
@@ -108,7 +113,7 @@ $(call ECO_ROUTE_RUNS,$(QUADRANT_ECO_RESULTS),$(QUADRANT_ORFS) FLOW_VARIANT=eco)
 $(QUADRANT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$(QUADRANT_BUILD)/quadrant_eco.png -rd width=2400 -rd height=420 \
+		-rd image=$(QUADRANT_BUILD)/quadrant_eco.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
 		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
 endef
 

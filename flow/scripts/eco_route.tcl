@@ -69,14 +69,19 @@ set route_log [sta::redirect_string_end]
 puts $route_log
 if {$failed} {
     puts "detailed_route: $message"
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    # The pins are named in the router's log or in the error itself
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} "$route_log\n$message"] {
+        lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
     if {[llength $pins] == 0} {
         utl::error FLW 956 "eco_route: detailed routing failed, see the lines above"
     }
     set channel [open $pin_file a]
-    foreach {match pin} $pins { puts $channel $pin }
+    foreach pin $pins { puts $channel $pin }
     close $channel
-    utl::error FLW 959 "eco_route: [expr {[llength $pins] / 2}] pins without access, listed in $pin_file for the next run"
+    utl::error FLW 959 "eco_route: [llength $pins] pins without access, listed in $pin_file for the next run"
 }
 
 set violations [detailed_route_num_drvs]
