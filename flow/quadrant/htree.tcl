@@ -250,17 +250,60 @@ dict for {side pair} $halves {
 }
 
 # Bridge branch
-# The same number of stages as a partition's branch, close to the middle,
-# so the bridge tap is a matched branch with little wire.
-set net [buffer_from $root_net $master htree_bridge_0 [expr {$middle_x - $half_width}] $leg_y]
-for {set index 1} {$index <= $repeaters + 1} {incr index} {
-  set net [buffer_from $net $master htree_bridge_$index [expr {$middle_x - $half_width}] $leg_y]
+# The same number of stages as a partition's branch. Its tap sits where the
+# bridge's own tree begins, at the centre of the tree's root buffers, as a
+# partition's tap reaches the partition's clock pin, where the partition's
+# tree begins; the stages ahead of it run as repeaters from the middle of
+# the leg to the tap. Up to qt-14 the tap stood in the south channel, and
+# the wire from it to the bridge tree's first buffer (77 um) fell behind
+# the tap: 52 ps of the bridge tap's 57.6 ps lead at the tree stage.
+set bridge_x 0.0
+set bridge_y 0.0
+set bridge_roots 0
+foreach iterm [$bridge_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    set bridge_x [expr {$bridge_x + $x}]
+    set bridge_y [expr {$bridge_y + $y}]
+    incr bridge_roots
+  }
+}
+if {!$bridge_roots} {
+  utl::error FLW 994 "clock: the bridge tree has no root buffer on clk"
+}
+set bridge_x [expr {$bridge_x / $bridge_roots}]
+set bridge_y [expr {$bridge_y / $bridge_roots}]
+# The tap then drives what those root buffers drove, and they go: with the
+# tap beside them they were a second buffer in series, so every bridge path
+# loses one stage (qt-14's tree stage: 7 to 9 buffers below the tap, against
+# a partition's 232 ps from its pin).
+set root_buffers {}
+foreach iterm [$bridge_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
+      utl::error FLW 989 "clock: [$inst getName] on the bridge tree's root net is not a buffer"
+    }
+    lappend root_buffers $inst
+  }
+}
+foreach inst $root_buffers {
+  unbuffer [[$inst findITerm Y] getNet]
+}
+set stages [expr {$repeaters + 2}]
+set net $root_net
+for {set index 0} {$index < $stages} {incr index} {
+  set share [expr {double($index) / $stages}]
+  set x [expr {$middle_x + $share * ($bridge_x - $middle_x) - $half_width}]
+  set y [expr {$leg_y + $share * ($bridge_y - $leg_y)}]
+  set net [buffer_from $net $master htree_bridge_$index $x $y]
 }
 set bridge_tap_buffer [odb::dbInst_create $block $master htree_tap_bridge]
 [$bridge_tap_buffer findITerm A] connect $net
 [$bridge_tap_buffer findITerm Y] connect $bridge_root
-$bridge_tap_buffer setLocation [expr {round($middle_x - $half_width)}] [expr {round($leg_y)}]
+$bridge_tap_buffer setLocation [expr {round($bridge_x - $half_width)}] [expr {round($bridge_y)}]
 $bridge_tap_buffer setPlacementStatus PLACED
+utl::info FLW 990 "clock: bridge tap at ([format %.1f [um $bridge_x]], [format %.1f [um $bridge_y]]) um, the centre of $bridge_roots root buffers"
 dict set tap_nets bridge $bridge_root
 utl::info FLW 997 "clock: H-tree with $repeaters repeaters a half, legs at y [format %.3f [um $leg_y]] um"
 
