@@ -25,16 +25,21 @@ channel.*
 
 ## Status
 
-The partition is **signed off**: `signoff run` on rs-21 (three timing ECO
-rounds on the routed database, flow of commit 2e310f0) gives SIGNOFF PASS
-`ring_stop`, 28 checks passed in both modes and every corner. The quadrant
-is **not signed off**. Its last signed-off run is qt-11 (on rs-18's views,
+The partition is **signed off**: rs-23, built by one `make signoff` from a
+clean clone (flow of commit 4e6df61, three timing ECO rounds on the routed
+database), gives SIGNOFF PASS `ring_stop`, 27 checks passed in both modes
+and every corner, the same figures and the same layout as rs-21 (flow of
+2e310f0). The quadrant is **not signed off**. Its last signed-off run is qt-11 (on rs-18's views,
 SIGNOFF FAIL, 19 checks pass); qt-12, the quadrant on rs-21's views with the
 scan chains wired through the partitions in the RTL, a denser top grid with
 the bumps on a checkerboard, the partitions' 60 ps input transition budget
 and a setup margin in the repair after the tree, was lost with its machine
 during routing; qt-13 repeats it on rs-22's routed views and is routed with
-no violation, not signed off (runs/README.rst, rs-22 and qt-13). The RTL
+no violation, not signed off (runs/README.rst, rs-22 and qt-13). qt-14,
+the top of that same `make signoff` run on rs-23's views, with the bridge's
+clock tap moved to the root of the bridge tree, is routed with no violation;
+its timing ECO and sign-off were still running when these figures were
+written (runs/README.rst, rs-23 and qt-14). The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
@@ -47,16 +52,16 @@ uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `ring_stop` | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (rs-20 was SIGNOFF OPEN on setup -2.2 ps and 2 slew pins) | rs-21, 2e310f0 |
-| Setup at SS, `ring_stop`, routed | 0 | sign-off +3.9 ps (rs-20 -2.2 ps, rs-18 -15.1 ps) | rs-21, 2e310f0 |
+| Sign-off, `ring_stop` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (rs-21: 28, the same figures; rs-20 was SIGNOFF OPEN on setup -2.2 ps and 2 slew pins) | rs-23, 4e6df61 (`make signoff`) |
+| Setup at SS, `ring_stop`, routed | 0 | sign-off +3.9 ps (rs-20 -2.2 ps, rs-18 -15.1 ps) | rs-23, 4e6df61; rs-21, 2e310f0 |
 | Setup at SS, `ring_stop`, global route | 0 | -6.1 ps (TNS -0.01 ns), from -30.4 ps in rs-17, by the hop lookup's AND-OR | rs-18, 48e173d |
-| Hold, `ring_stop`, routed | 0 | +5.1 ps, worst corner, in sign-off | rs-21, 2e310f0 |
+| Hold, `ring_stop`, routed | 0 | +5.1 ps, worst corner, in sign-off | rs-23, 4e6df61; rs-21, 2e310f0 |
 | IR drop, `ring_stop` | at most 1.0% | 0.63% on VDD and on VSS, worst at a macro clock buffer (estimate: the register files' models are typical-only) | rs-21, 2e310f0 |
 | Power, `ring_stop` at the workload | none set | 111.2 mW at TT (estimate, as above) | rs-21, 2e310f0 |
 | Sign-off, `quadrant` | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (DRC, LVS, routing, clocks, exceptions, constrained, sdc, coverage, gatesim, power among them); structure (24 constant `reg_rdata` bits, now listed), crossings and electrical (left-over pending rows, now removed; slew open) and `levels` (rs-18) fail; slack, IR, equiv, rtl, mutants and goals open | qt-11 on rs-18, run at 273dab5 |
 | Setup and hold, `quadrant`, routed | 0 | sign-off before the top's timing ECO: setup -63.9 ps at SS (327 endpoints, 8.22 ns), from `u_stop2` into the bridge's westbound datapath; hold -11.3 ps at SS, -36.7 ps at FF (90 endpoints), on a scan shift path in the bridge | qt-11, 273dab5 |
 | Setup and hold, `quadrant`, global route | 0 | estimated from the placement: setup 0.0 ps at SS, hold -8.4 ps at FF; 0 overflow (routing then lost 64 ps of setup) | qt-11, e8fe777 |
-| Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 iterations (2 h 35 min at 12 threads); DRC passes | qt-11, e8fe777 |
+| Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow; detailed route 0 violations after 8 passes (1 h 31 min at 10 threads beside the partition's ECO rounds; qt-11: 2 h 35 min at 12); DRC passed on qt-11 and is not yet run on qt-14 | qt-14, 4e6df61; qt-11, e8fe777 |
 | Flat timing, both levels, extracted | 0 | setup -94.8 ps at SS (TNS -5.56 ns; a register-block address into `u_stop3` through a hold buffer on a 0.197 ns slew), hold -36.7 ps at FF (own check fails) | qt-11 with rs-18 |
 | IR drop, `quadrant` | at most 1.5% at the top | VDD 2.98%, VSS 5.02% at a 50 um bump pitch (qt-8: 3.07%, 4.97%) | qt-11, 273dab5 |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,631 at `INJECT_DEPTH` 2 | rs-18, 48e173d |
@@ -68,8 +73,8 @@ uncertainty.
 | Hold buffers | under 10% of standard-cell area | 2.58% in the partition; 2.19% in the top, routed | rs-18; qt-11 |
 | SLVT share | at most 28% of cells | 5.7% in the partition; 5.7% in the top | rs-18; qt-11 |
 | Partition clock | insertion and skew | 272.4 ps and 54.3 ps at SS, 169.5 ps and 41.7 ps at FF (extracted; own check passes) | rs-18 |
-| Tap spread | within 15 ps at SS and FF | extracted: partitions 9.3 ps (SS) and 8.2 ps (FF); with the bridge tap 35.6 and 29.8 ps (own check fails), since the bridge's tree is deeper than a partition's | qt-11 |
-| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 489.9 to 584.4 ps (mean 533.8), flat skew 94.5 ps; FF 73.2 ps (own check passes on these, fails on the tap spread) | qt-11 |
+| Tap spread | within 15 ps at SS and FF | tree stage, estimate: partitions 1.5 ps (SS) and 1.1 ps (FF); with the bridge tap 10.6 ps at SS and 18.3 ps at FF (qt-13: 57.1 and 45.8) after the bridge tap moved to the root of its tree; extracted figures not yet read. qt-11 extracted: with the bridge tap 35.6 and 29.8 ps (own check failed) | qt-14, 4e6df61; qt-11 |
+| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 489.9 to 584.4 ps (mean 533.8), flat skew 94.5 ps; FF 73.2 ps (own check passes on these, fails on the tap spread). qt-14's tree stage, estimate at SS: bridge registers 517.6 to 593.0 ps, partitions' 527.4 to 581.5 ps | qt-11; qt-14 |
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle; 38.38 GB/s counted at the RTL's outgoing registers, empty slots only at start-up) | bench workload, 242f417; runs/throughput.rst |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model's copy of the run: 0.441; best model change tried 0.932, which needs a protocol change) | bench workload, 242f417; runs/throughput.rst |
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 242f417 |
@@ -121,17 +126,21 @@ uncertainty.
 - `reg_ack` is the acknowledge register gated by `rst_n`, a path from the
   reset port to an output, where the interface has every output driven
   from a register (found by reading the register block).
-- `make signoff` (scripts/build.sh) now runs the partition's ECO rounds
-  beside the top's placement, tree and routing. On the replaced machine
-  the partition's base flow took 68.5 min, its first ECO round 33 min, and
-  the top from placement to its final report about 1 h 40 min, with
-  detailed routing cut from 2 h 35 min (qt-11) to 1 h 02 min (qt-13) by
-  holding back more of M2 and M3 in global routing (runs/README.rst, rs-22
-  and qt-13). The partition's second ECO round stopped on `DRT-1231`
-  (rs-22), so no full `make signoff` has been timed, and the release run has
-  not been made. The one-site padding of ECO cells did not prevent
-  `DRT-1231`; the routing step now retries in a fresh session, not yet
-  shown to route clean.
+- `make signoff` (scripts/build.sh) runs the partition's ECO rounds
+  beside the top's placement, tree and routing. From a clean clone
+  (rs-23 and qt-14) the partition reached SIGNOFF PASS in 2 h 56 min, and
+  the top was routed 3 h 12 min after the start; the top's ECO and
+  sign-off follow (wall times in runs/README.rst). The partition's ECO
+  rounds place without padding again, as rs-21's did, and routed clean
+  without `DRT-1231`; the fresh-session retry in the ECO routing step was
+  not needed and so is still untried. The release run has not been made.
+- qt-14 routed reads setup -234.9 ps before its ECO: 381 slew pins on
+  long nets that the placement estimate reads as short are already there
+  at global route (-197.9 ps), and the top has no repair after global
+  routing; a slew repair there was tried and not taken (runs/README.rst).
+  After the ECO's repair the worst paths are the tile inputs into the
+  partitions (the tile budget against the partition's setup arc at its
+  pin), which the partition port budgets have yet to split.
 - The top's own logic is 2.2 times the planned 17,000 cells.
 
 ## Layout of the repository
@@ -165,11 +174,11 @@ The test command is `make ci`. It runs the design, testbench, coverage and
 mutant checks at both levels and the reference-model tests, and beside them
 `ring_stop` through placement with its abstract, early sign-off at both
 levels and the floorplan check, and ends with a line of passed and failed
-steps. `make ci` on a clean clone of commit 4ffc066, with an empty HOME,
-`CI_CORES=3` and `CI_FLOW_CORES=2` (beside a router on 12 threads), passed
-all nine steps in 29 minutes; the quadrant's mutant step alone took 20 of
-them. The commits after it change only documents, run records and the
-README.
+steps. `.ci/run` on a clean clone of commit 4928a9e, with an empty HOME
+and the default thread counts (beside the partition's router on 8 threads
+and the top's placement on 4), passed all nine steps in 15.4 minutes; the
+quadrant's mutant step took 8.8 of them. The commits after it change run
+records, the README and flow scripts that CI does not run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
