@@ -16,6 +16,13 @@ rs-18), M2 to M6 only: the ten 64x64 register-file macros along the south
 edge under the M6 straps (purple) and M5 straps (orange), and the ring
 datapath and tile port above them.*
 
+![quadrant after routing, run qt-14](runs/img/quadrant_routed_qt14.png)
+
+*The quadrant after detailed routing, before its timing ECO (run qt-14),
+M2 to M7 (M2 blue, M3 green, M4 red, M5 orange, M6 purple, M7 cyan): the
+four `ring_stop` copies under the top's M6 straps, the bridge region in the
+middle with its M7 routing.*
+
 ![quadrant after routing, run qt-11](runs/img/quadrant_routed_qt11.png)
 
 *The quadrant after detailed routing (run qt-11), M2 to M7: the four
