@@ -82,7 +82,9 @@ quadrant-layout:
 
 # Timing ECO on the routed database, as the flow variant eco, with the
 # partition's scripts: threshold-voltage swaps, then buffers and sizing for
-# slew, setup and hold with incremental routing
+# slew, setup and hold with incremental routing. Its detailed routing runs
+# on the router's thread count: at the stage default of 4, qt-14's took
+# over an hour.
 QUADRANT_ECO_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco
 QUADRANT_ECO_SETUP_MARGIN ?= 0
 QUADRANT_ECO_HOLD_MARGIN ?= 2
@@ -109,7 +111,7 @@ $(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco.t
 $(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 $(QUADRANT_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(QUADRANT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(QUADRANT_ECO_HOLD_MARGIN) \
 		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
-$(call ECO_ROUTE_RUNS,$(QUADRANT_ECO_RESULTS),$(QUADRANT_ORFS) FLOW_VARIANT=eco)
+$(call ECO_ROUTE_RUNS,$(QUADRANT_ECO_RESULTS),$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_DRT_THREADS) FLOW_VARIANT=eco)
 $(QUADRANT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
