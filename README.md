@@ -45,8 +45,10 @@ during routing; qt-13 repeats it on rs-22's routed views and is routed with
 no violation, not signed off (runs/README.rst, rs-22 and qt-13). qt-14,
 the top of that same `make signoff` run on rs-23's views, with the bridge's
 clock tap moved to the root of the bridge tree, is routed with no violation;
-its timing ECO and sign-off were still running when these figures were
-written (runs/README.rst, rs-23 and qt-14). The RTL
+its timing ECO routed clean on the third fresh-session run after
+`DRT-1231` at bridge pins, and reads setup -102.8 ps, hold +1.7 ps and 149
+slew pins in OpenSTA on the flow's extraction; its sign-off was still
+running when these figures were written (runs/README.rst, rs-23 and qt-14). The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
