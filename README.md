@@ -47,8 +47,12 @@ the top of that same `make signoff` run on rs-23's views, with the bridge's
 clock tap moved to the root of the bridge tree, is routed with no violation;
 its timing ECO routed clean on the third fresh-session run after
 `DRT-1231` at bridge pins, and reads setup -102.8 ps, hold +1.7 ps and 149
-slew pins in OpenSTA on the flow's extraction; its sign-off was still
-running when these figures were written (runs/README.rst, rs-23 and qt-14). The RTL
+slew pins in OpenSTA on the flow's extraction; its sign-off had reported
+16 of its checks passing, structure failing (16 `scan_out` nets with drivers
+that can fight), setup -102.8 ps open, hold passing, slew (149 pins, at the
+partitions' 60 ps input budget) and IR (VSS 1.757%, VDD within 1.5%) open,
+with drc and the rest still running, when these figures were written
+(runs/README.rst, qt-14's sign-off). The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
