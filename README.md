@@ -61,12 +61,13 @@ uncertainty.
 | Hold, `ring_stop`, routed | 0 | +5.1 ps, worst corner, in sign-off | rs-23, 4e6df61; rs-21, 2e310f0 |
 | IR drop, `ring_stop` | at most 1.0% | 0.63% on VDD and on VSS, worst at a macro clock buffer (estimate: the register files' models are typical-only) | rs-21, 2e310f0 |
 | Power, `ring_stop` at the workload | none set | 111.2 mW at TT (estimate, as above) | rs-21, 2e310f0 |
-| Sign-off, `quadrant` | SIGNOFF PASS | not signed off. qt-16 (partial, see runs/README.rst): structure, DRC, LVS, routing, equiv, rtl, gatesim, bench, coverage, macros, design, crossings, grid, placement, size, parasitics and corners pass; electrical, exceptions, constrained and sdc pass (the pending slew row is removed); slack fails (setup -86.5 ps open, hold -0.4 ps at FF) and clocks fails (port skew 66.1 ps on the `position_id` registers, clock slew 90.3 ps at TT on 3 bridge pins); mutants and goals are open; power, IR and levels had not reported. qt-11 was the last complete run (SIGNOFF FAIL, 19 checks pass) | qt-16, e0ac398; qt-11 on rs-18 |
+| Sign-off, `quadrant` | SIGNOFF PASS | not signed off. qt-16 (partial, see runs/README.rst): structure, DRC, LVS, routing, equiv, rtl, gatesim, bench, coverage, macros, design, crossings, grid, placement, size, parasitics and corners pass; electrical, exceptions, constrained and sdc pass (the pending slew row is removed); slack fails (setup -86.5 ps open, hold -0.4 ps at FF) and clocks fails (port skew 66.1 ps on the `position_id` registers, clock slew 90.3 ps at TT on 3 bridge pins); mutants and goals are open; power, IR and levels pass in a second run with the partition's sign-off report beside it (`--only power,ir,levels`; the first had no `ring_stop` report in its folder), and the pending IR row is removed. qt-11 was the last complete run (SIGNOFF FAIL, 19 checks pass) | qt-16, e0ac398; qt-11 on rs-18 |
 | Setup and hold, `quadrant`, routed | 0 | sign-off after the top's timing ECO: setup -86.5 ps at SS (163 endpoints, 3.16 ns; strap inputs through hold buffers, then tile inputs -61.3 ps), hold -0.4 ps at FF (one strap input); before the ECO -150.3 ps and -79.6 ps (OpenSTA on the flow's extraction; qt-14: -234.9 ps) | qt-16, e0ac398 |
 | Setup and hold, `quadrant`, tree stage | 0 | estimated from the placement: setup -18.1 ps at SS, hold -43.4 ps at FF (qt-14: -34.4, -50.0) | qt-16, e0ac398 |
 | Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow (919,875 um); detailed route 0 violations after 8 passes in 85 min at 10 threads; ECO routing clean on its third fresh-session run after `DRT-1231` at two bridge pins; sign-off DRC passes | qt-16, e0ac398 |
 | Flat timing, both levels, extracted | 0 | setup -57.7 ps at SS (TNS -1.49 ns, `strap_base[0]` into `position_id[10]`), hold -3.0 ps at SS and -8.8 ps at FF (own check fails; qt-11: -94.8 and -36.7 ps) | qt-16 with rs-23 |
-| IR drop, `quadrant` | at most 1.5% at the top | VDD 2.98%, VSS 5.02% at a 50 um bump pitch (qt-8: 3.07%, 4.97%) | qt-11, 273dab5 |
+| IR drop, `quadrant` | at most 1.5% at the top | sign-off passes: VDD 1.357% (9.5 mV at a bridge egress macro), VSS 1.290% (9.0 mV), with a VDD and a VSS M7 riser by each partition edge (estimate: the register files' models are typical-only); qt-14 VSS 1.757%, qt-11 VDD 2.98% and VSS 5.02% | qt-16, e0ac398 (`signoff run --only power,ir,levels`) |
+| Power, `quadrant` at the workload | none set | 570.6 mW at TT, each partition counted with its own run's 111.2 mW (estimate, as above) | qt-16, e0ac398 |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,631 at `INJECT_DEPTH` 2 | rs-18, 48e173d |
 | Cells, top's own logic | about 17,000 | 37,015 (bridge storage, see the specification's Sizes) | qt-10, a402adb |
 | Utilization, partition | 54% | 53.7% routed (own check passes); rs-12, before the partition was sized for the flow's growth, routed at 60.6% | rs-18, 48e173d |
@@ -113,10 +114,8 @@ uncertainty.
   each run, on nets it did not touch; the fresh-session retry clears them
   and routes again, which costs 25 to 50 minutes a run. The cause is not
   found.
-- Top IR drop: qt-14 read VSS 1.757% (VDD within 1.5%). The edge risers in
-  qt-16 estimate VSS 1.29% and VDD 1.35% (an own OpenROAD estimate, same
-  model as the check); the sign-off figure on qt-16 is below if it was
-  read.
+- Top IR drop passes on qt-16 (VDD 1.357%, VSS 1.290%), an estimate while
+  the register files have typical-only models; the margin to 1.5% is small.
 - The partition's SDC drives every input with a BUFx4 (13 ps at the pin),
   while the top guarantees 60 ps; sign-off's sdc check requires a driving
   cell at both min and max, so a transition can't stand in for it, and the
