@@ -8,10 +8,10 @@ HANDOFF_THREADS ?= 2
 
 # Each level's last ECO round that exists, else the one before it, else the
 # routed base
-QUADRANT_FINAL ?= $(HANDOFF_HOME)/build/quadrant/results/asap7/quadrant/eco
+QUADRANT_FINAL ?= $(HANDOFF_HOME)/build/quadrant/results/asap7/quadrant/eco2
 RING_STOP_FINAL ?= $(HANDOFF_HOME)/build/ring_stop/results/asap7/ring_stop/eco3
 HANDOFF_QUADRANT_RESULTS = $(patsubst %/,%,$(dir $(firstword $(wildcard $(abspath \
-	$(QUADRANT_FINAL)/6_final.odb $(QUADRANT_FINAL)/../base/6_final.odb)) \
+	$(QUADRANT_FINAL)/6_final.odb $(QUADRANT_FINAL)/../eco/6_final.odb $(QUADRANT_FINAL)/../base/6_final.odb)) \
 	$(abspath $(QUADRANT_FINAL))/6_final.odb)))
 HANDOFF_RING_STOP_RESULTS = $(patsubst %/,%,$(dir $(firstword $(wildcard $(abspath \
 	$(RING_STOP_FINAL)/6_final.odb $(RING_STOP_FINAL)/../eco2/6_final.odb $(RING_STOP_FINAL)/../eco/6_final.odb $(RING_STOP_FINAL)/../base/6_final.odb)) \

@@ -87,8 +87,24 @@ quadrant-layout:
 # over an hour.
 QUADRANT_ECO_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco
 QUADRANT_ECO_SETUP_MARGIN ?= 0
-QUADRANT_ECO_HOLD_MARGIN ?= 2
 QUADRANT_ECO_REPEATER_LENGTH ?= 60
+# Before its repair the round splits the clock nets whose loads see an edge
+# slower than QUADRANT_ECO_CLOCK_SLEW ps at the repair's corner
+# (eco_clock.tcl), and removes the hold buffers behind the strap inputs,
+# which the tree stage sized for the late clock of their registers; its hold
+# repair then sizes them again. The hold margin covers the split clock nets,
+# which are timed without their wires until they are routed. qt-16's second
+# round measured these settings (runs/README.rst, qt-16 second ECO round).
+QUADRANT_ECO_HOLD_MARGIN ?= 8
+QUADRANT_ECO_CLOCK_SLEW ?= 75
+QUADRANT_ECO_HOLD_PORTS ?= strap_*
+# The round's detailed routing runs when nothing else does (the partition's
+# branch has ended), so it takes more threads than the layout's.
+QUADRANT_ECO_DRT_THREADS ?= 14
+# The clock network keeps the tree's flavour (LVT): the swaps leave it out,
+# and a round puts back any clock cell that an earlier round swapped
+# (eco.tcl gives the reason).
+QUADRANT_ECO_CLOCK_FLAVOUR ?= L
 
 .PHONY: quadrant-eco
 
@@ -107,15 +123,54 @@ cp $(QUADRANT_RESULTS)/6_1_fill.odb $(QUADRANT_ECO_RESULTS)/6_0_eco.odb
 cp $(QUADRANT_RESULTS)/6_1_fill.sdc $(QUADRANT_ECO_RESULTS)/6_0_eco.sdc
 cp $(QUADRANT_RESULTS)/6_1_fill.sdc $(QUADRANT_ECO_RESULTS)/6_1_fill.sdc
 cp $(QUADRANT_RESULTS)/5_route.sdc $(QUADRANT_ECO_RESULTS)/5_route.sdc
-$(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+$(QUADRANT_ORFS) FLOW_VARIANT=eco ECO_CLOCK_FLAVOUR=$(QUADRANT_ECO_CLOCK_FLAVOUR) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 $(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 $(QUADRANT_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(QUADRANT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(QUADRANT_ECO_HOLD_MARGIN) \
-		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
-$(call ECO_ROUTE_RUNS,$(QUADRANT_ECO_RESULTS),$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_DRT_THREADS) FLOW_VARIANT=eco)
+		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) ECO_CLOCK_SLEW=$(QUADRANT_ECO_CLOCK_SLEW) \
+		ECO_REMOVE_HOLD_FROM='$(QUADRANT_ECO_HOLD_PORTS)' RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+$(call ECO_ROUTE_RUNS,$(QUADRANT_ECO_RESULTS),$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_ECO_DRT_THREADS) FLOW_VARIANT=eco)
 $(QUADRANT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
 		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd image=$(QUADRANT_BUILD)/quadrant_eco.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
+		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
+endef
+
+# A second ECO round, as the flow variant eco2, on the first round's routed
+# and filled database, with the same steps on its own extraction. It is not
+# part of `make signoff`; it serves a first round that leaves misses, and
+# it was first used on qt-16, whose first round ran before the clock split,
+# the hold-buffer removal and the clock flavour above.
+QUADRANT_ECO2_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco2
+QUADRANT_ECO2_SETUP_MARGIN ?= 0
+QUADRANT_ECO2_HOLD_MARGIN ?= 8
+QUADRANT_ECO2_CLOCK_SLEW ?= 75
+QUADRANT_ECO2_HOLD_PORTS ?= strap_*
+
+.PHONY: quadrant-eco2 quadrant-eco2-only
+
+quadrant-eco2: quadrant-eco
+	$(QUADRANT_ECO2_RECIPE)
+
+quadrant-eco2-only:
+	$(QUADRANT_ECO2_RECIPE)
+
+define QUADRANT_ECO2_RECIPE
+mkdir -p $(QUADRANT_ECO2_RESULTS)
+cp $(QUADRANT_ECO_RESULTS)/6_1_fill.odb $(QUADRANT_ECO2_RESULTS)/6_0_eco.odb
+cp $(QUADRANT_ECO_RESULTS)/6_1_fill.sdc $(QUADRANT_ECO2_RESULTS)/6_0_eco.sdc
+cp $(QUADRANT_ECO_RESULTS)/6_1_fill.sdc $(QUADRANT_ECO2_RESULTS)/6_1_fill.sdc
+cp $(QUADRANT_RESULTS)/5_route.sdc $(QUADRANT_ECO2_RESULTS)/5_route.sdc
+$(QUADRANT_ORFS) FLOW_VARIANT=eco2 ECO_CLOCK_FLAVOUR=$(QUADRANT_ECO_CLOCK_FLAVOUR) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+$(QUADRANT_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
+$(QUADRANT_ORFS) FLOW_VARIANT=eco2 ECO_SETUP_MARGIN=$(QUADRANT_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(QUADRANT_ECO2_HOLD_MARGIN) \
+		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) ECO_CLOCK_SLEW=$(QUADRANT_ECO2_CLOCK_SLEW) \
+		ECO_REMOVE_HOLD_FROM='$(QUADRANT_ECO2_HOLD_PORTS)' RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+$(call ECO_ROUTE_RUNS,$(QUADRANT_ECO2_RESULTS),$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_ECO_DRT_THREADS) FLOW_VARIANT=eco2)
+$(QUADRANT_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+klayout -zz -rd gds=$(QUADRANT_ECO2_RESULTS)/6_final.gds \
+		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd image=$(QUADRANT_BUILD)/quadrant_eco2.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
 		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
 endef
 

@@ -5,7 +5,12 @@ cd "$(dirname "$0")/.."
 
 cores=${SIGNOFF_CORES:-8}
 stop_final=${RING_STOP_FINAL:-build/ring_stop/results/asap7/ring_stop/eco3}
-quadrant_final=${QUADRANT_FINAL:-build/quadrant/results/asap7/quadrant/eco}
+# the top's last ECO round that exists
+quadrant_default=build/quadrant/results/asap7/quadrant/eco2
+if [ ! -e "$quadrant_default/6_final.odb" ] && [ -e build/quadrant/results/asap7/quadrant/eco/6_final.odb ]; then
+    quadrant_default=build/quadrant/results/asap7/quadrant/eco
+fi
+quadrant_final=${QUADRANT_FINAL:-$quadrant_default}
 out=build/signoff
 mkdir -p "$out"
 passed=0

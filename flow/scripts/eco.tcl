@@ -60,17 +60,52 @@ proc output_slack {inst kind} {
     return $worst
 }
 
+# A cell that drives a clock net (tree buffers, clock gates)
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The swaps below judge a cell by the slack of the paths through its
+# outputs. The clock network is left out of them: a clock buffer's slack is
+# that of the paths it clocks, so a failing path would make its capture
+# clock faster, which costs that path. qt-16's first round did exactly that:
+# it put the H-tree's east leg into SLVT for the tile inputs into u_stop2 and
+# u_stop3, which brought those taps 30 ps earlier at SS (317.9 to 286.0 ps)
+# and the tile inputs as much later, and put 48 clock buffers and gates of
+# the bridge into RVT for hold, which made the bridge's latest registers.
 proc standard_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[$master isBlock] || [$master getType] ne "CORE" || [drives_clock $inst]} continue
         lappend cells $inst
     }
     return $cells
 }
 set cells [standard_cells]
 set ::eco_swaps {}
+
+# ECO_CLOCK_FLAVOUR (L, R or SL) puts every cell of the clock network back
+# in the flavour that the tree was built with, undoing an earlier round's
+# swaps there.
+if {[info exists ::env(ECO_CLOCK_FLAVOUR)] && $::env(ECO_CLOCK_FLAVOUR) ne ""} {
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || ![drives_clock $inst]} continue
+        set twin [flavour $inst $::env(ECO_CLOCK_FLAVOUR)]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        lappend ::eco_swaps [$inst getName] [$twin getName]
+        incr restored
+    }
+    utl::info FLW 943 "eco: $restored clock cells put back to flavour $::env(ECO_CLOCK_FLAVOUR)"
+    figures "after the clock cells' flavour"
+}
 
 # Setup: cells that drive a failing path go to SLVT, unless their hold
 # slack is thin

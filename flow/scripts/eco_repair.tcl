@@ -63,8 +63,39 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Clock nets with a slow edge, and hold buffers on static inputs
+# (eco_clock.tcl gives the reasons). The split clock nets have no
+# parasitics in this session until they are routed, so the repair below
+# sees their loads a few ps early; ECO_HOLD_MARGIN covers that.
+#   ECO_CLOCK_SLEW          split clock nets whose loads see a slower edge (ps)
+#   ECO_REMOVE_HOLD_FROM    input port patterns whose hold buffers are removed
+set clock_slew [env_or ECO_CLOCK_SLEW ""]
+set hold_ports [env_or ECO_REMOVE_HOLD_FROM ""]
+set touched {}
+set kept_nets {}
+if {$clock_slew ne "" || $hold_ports ne ""} {
+    source [file join [file dirname [info script]] eco_clock.tcl]
+}
+if {$hold_ports ne ""} {
+    lassign [eco_remove_port_hold_buffers $hold_ports] neighbours kept_nets
+    lappend touched {*}$neighbours
+    figures "after the hold buffers' removal"
+}
+
 remove_fillers
 global_route -start_incremental
+if {[llength $kept_nets]} {
+    eco_mark_for_routing $kept_nets
+}
+if {$clock_slew ne ""} {
+    lappend touched {*}[eco_clock_repair $clock_slew]
+    figures "after the clock repair"
+}
+set touched_names {}
+foreach inst $touched {
+    dict set touched_names [$inst getName] 1
+}
+
 if {$repair_design_on} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 }
@@ -135,7 +166,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $before $name] master location
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master || [dict exists $touched_names $name]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
