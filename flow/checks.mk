@@ -85,3 +85,16 @@ $(CHECKS_BUILD)/quadrant.spef: $(CHECK_QUADRANT_DB) | $(CHECKS_BUILD)
 		$(CHECKS_OPENROAD) $(CHECKS_HOME)/scripts/checks/extract.tcl > $(CHECKS_BUILD)/extract_quadrant.log 2>&1; \
 		status=$$?; tail -n 5 $(CHECKS_BUILD)/extract_quadrant.log; exit $$status
 	test -s $@
+
+# The flat slack table of doc/port_budgets.rst, one corner a session, on the
+# same netlists and parasitics as the flat timing check. It writes
+# build/checks/port_slack.rst; it is a report, not one of the checks above.
+.PHONY: port-slack port-slack-SS port-slack-FF
+port-slack: port-slack-SS port-slack-FF
+	@test -s $(CHECKS_BUILD)/port_slack.rst && cat $(CHECKS_BUILD)/port_slack.rst
+
+port-slack-FF: port-slack-SS
+port-slack-SS port-slack-FF: port-slack-%: $(CHECK_RING_STOP_SPEF) $(CHECK_QUADRANT_SPEF) | $(CHECKS_BUILD)
+	$(CHECKS_ENV) CHECK_LEVEL=quadrant CHECK_CORNER=$* CHECK_PORT_SLACK_DIR=$(CHECKS_BUILD) \
+		$(CHECKS_STA) $(CHECKS_HOME)/scripts/checks/port_slack.tcl \
+		> $(CHECKS_BUILD)/port_slack_$*.log 2>&1; status=$$?; tail -n 16 $(CHECKS_BUILD)/port_slack_$*.log; exit $$status
