@@ -24,12 +24,29 @@ table=$logs/wall_time.tsv
 printf 'stage\tstart\tend\tminutes\tstatus\n' > "$table"
 rm -f "$logs"/branch_*.done "$logs"/branch_*.failed
 
+# The content of every file that the build reads: all tracked files but the
+# records, the documents and this script, whose stage commands go into each
+# stamp themselves. A stage that ended well on the same content (its
+# stamp in build/logs) is kept, not run again, so a build that a stopped
+# session left half done goes on where it stopped. Any change of content
+# runs every stage again; a build folder from a clean checkout has no stamp.
+# BUILD_KEEP=0 runs every stage regardless.
+sources=$(git ls-files -z -- . ':!runs' ':!doc' ':!README.md' ':!scripts/build.sh' | xargs -0 sha1sum | sha1sum | cut -c1-40)
+keep=${BUILD_KEEP:-1}
+
 stage() {
     local name=$1
     shift
     local start=$SECONDS
     local begin
     begin=$(date -u +%FT%T)
+    local stamp=$logs/$name.stamp
+    if [ "$keep" = 1 ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$sources $*" ]; then
+        echo "=== $name ($begin): kept, it ended well on the same sources"
+        printf '%s\t%s\t%s\t%.1f\t%s\n' "$name" "$begin" "$begin" 0 kept >> "$table"
+        return 0
+    fi
+    rm -f "$stamp"
     echo "=== $name ($begin): $*"
     "$@" > "$logs/$name.log" 2>&1
     local status=$?
@@ -38,6 +55,8 @@ stage() {
     if [ "$status" -ne 0 ]; then
         echo "--- $name FAILED (status $status), log $logs/$name.log"
         tail -n 20 "$logs/$name.log"
+    else
+        echo "$sources $*" > "$stamp"
     fi
     return "$status"
 }
