@@ -246,29 +246,30 @@ OCV and 25 ps of setup and 10 ps of hold uncertainty.
 Power and bumps
 ---------------
 
-The quadrant draws 568.1 mW at TT on the testbench workload's activity
-(qt-11's sign-off), with every register-file macro counted at 2 mW. This is
-an estimate, because the macros' models are typical-only. At the TT supply
-of 0.70 V that is about 0.81 A, which enters on VDD and leaves on VSS.
+The quadrant draws 570.6 mW at TT on the testbench workload's activity
+(qt-16's sign-off with rs-23, ``signoff run --only power,ir,levels``), each
+``ring_stop`` copy counted with its own sign-off's 111.2 mW and every
+register-file macro at its model's figure. This is an estimate, because the
+macros' models are typical-only. At the TT supply of 0.70 V that is about
+0.82 A, which enters on VDD and leaves on VSS.
 
 Power comes in from bumps on the M9 mesh. ``flow/quadrant/bumps.tcl`` writes
-the bump feed points for sign-off from two variables set in
-``flow/quadrant.mk``:
+the bump feed points for sign-off (``make quadrant-bumps``) from two
+variables set in ``flow/quadrant.mk``:
 
 * ``QUADRANT_BUMP_PITCH`` (50 um) is the pitch of each rail's bumps.
 * ``QUADRANT_BUMP_PAD`` (16 um) is the pad size, and each bump feeds every M9
   strap of its net under its pad.
 
-In the script as committed, each rail's bumps stand on a square grid of that
-pitch centred on the core, with the VSS grid moved by half a pitch in x and
-y. On this die that gives 45 VDD bumps (3 rows of 15) and 28 VSS bumps (2
-rows of 14), as the bump table in the sign-off configuration lists them. At
-the figure above that is about 18 mA a VDD bump and 29 mA a VSS bump on
-average, both estimates. The bump script is being changed now, so the
-pattern and the bump counts will change, because the top's static IR drop
-misses its share (qt-11: VDD 2.98%, VSS 5.02% against 1.5%, an estimate for
-the same reason). The chip's bump plan should be taken from the release that
-closes the drop.
+VDD and VSS bumps alternate on a checkerboard whose squares are half the
+pitch, so each rail has a bump every 50 um along rows and columns: 75 VDD
+and 75 VSS bumps in 5 rows on this die, as the ``[power]`` table of
+``signoff/quadrant.toml`` lists them. At the figure above that is about
+11 mA a bump on average, an estimate. With this plan and a VDD and a VSS M7
+riser by each partition edge, qt-16's static IR drop reads VDD 1.357% (9.5 mV,
+at a bridge egress macro) and VSS 1.290% (9.0 mV) against the top's share of
+1.5%, an estimate for the same reason. The margin is small, so the chip's
+bump plan should keep at least this density over the quadrant.
 
 Reset
 -----
