@@ -42,7 +42,15 @@ gates, and M7 risers by each partition edge. It routed with no violation and
 read setup -150.3 ps before its ECO (qt-14: -234.9 ps) and 44 slew pins
 (qt-14: 366); its ECO repair ended at setup -43.7 ps on the tile inputs and
 hold -25.7 ps on the `position_id` registers (runs/README.rst, qt-16). Its
-sign-off figures follow below where they were read. The RTL
+sign-off figures follow below where they were read. A second ECO
+round on qt-16 (qt-16b) found that qt-16's first round had swapped clock
+cells to other thresholds (30 ps of tap skew at SS), and that 22 clock nets
+and the strap inputs' hold buffers held setup back; its repair reached setup
+-31.2 ps and hold -18.3 ps before its machine was shut down during routing.
+Those fixes are now in the top's single ECO round (commit 268246b), and
+`make signoff` from a clean clone of 268246b (rs-24 and qt-17) was under way
+when the figures of this README were written: both levels so far repeat
+rs-23 and qt-16 exactly, and none of its sign-off figures exist yet. The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
@@ -99,7 +107,10 @@ uncertainty.
   after the partitions' are not in the partition's 400 ps budget. A 450 ps
   partition budget was tried at placement and left the requester's
   destination decode 46 ps short (runs/README.rst, Where the tile inputs
-  lose their time).
+  lose their time). A lookup of direction and legality over all 64 node
+  numbers made it worse (-103.0 ps at 450 ps), and the input registers are
+  not clocked early in the partition (253.7 to 268.0 ps against a mean of
+  266.3 ps), so neither a later capture clock nor that decode is the way.
 - Hold on the `strap_*` inputs (-25.7 ps after qt-16's ECO repair, FF):
   the `position_id` registers sit in the south channel by the strap pins,
   on a clock leaf that spans 95 um and arrives 123 ps after the reference
@@ -131,9 +142,19 @@ uncertainty.
 - `reg_ack` is the acknowledge register gated by `rst_n`, a path from the
   reset port to an output, where the interface has every output driven
   from a register (found by reading the register block).
-- `make signoff` from a clean clone has not been run with qt-16's changes;
-  qt-16 was run by hand on qt-14's synthesis. The release run, `make
-  handoff` on it, and release 1.0 have not been made.
+- `make signoff` from a clean clone of 268246b (rs-24, qt-17) was under
+  way at the last commit: the partition routed as rs-23 did and the top's
+  tree stage gave qt-16's figures, so qt-16's synthesis by hand matches a
+  clean one. Its ECO rounds, routing and sign-off are not done, so the
+  first ECO round with the clock and hold-buffer fixes has no routed
+  figure yet. The release run, `make handoff` on it, and release 1.0 have
+  not been made.
+- Run time: `make signoff` took about 7 hours on the machine of rs-23 and
+  would take 12 to 14 hours on the machine of rs-24, where each stage ran
+  2.1 to 2.7 times longer; the target is 5 hours. The top's detailed
+  routing and its ECO routing (with the `DRT-1231` retries) are the largest
+  stages. `scripts/build.sh` now keeps stages that ended well on the same
+  sources, so a stopped build goes on where it ended.
 - The top's own logic is 2.2 times the planned 17,000 cells.
 
 ## Layout of the repository
@@ -172,8 +193,11 @@ with an empty HOME and 4 and 2 threads (`CI_CORES`, `CI_FLOW_CORES`)
 beside the top's detailed routing on 10, passed all nine steps in 16.1
 minutes; the quadrant's mutant step took 13.2 of them. `.ci/run` on a
 clean clone of 4928a9e with the default thread counts took 15.4 minutes.
-The commits after 271d47d change run records, documents, the README and
-the pending list's figures.
+`.ci/run` on a clean clone of a978ffc, with an empty HOME, passed all nine
+steps in 30.9 minutes beside `make signoff`'s partition routing and top
+placement on a slower machine (load up to 22 on 15 cores); the commits
+after a978ffc change `scripts/build.sh`, which CI does not run, run
+records, documents and the README.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
@@ -192,7 +216,8 @@ SIGNOFF PASS. It takes several hours and runs outside CI.
 | `make quadrant-cts`, `quadrant-route`, `quadrant-final` | the top's H-tree and clock tree, routing and GDS |
 | `make checks` | own checks on the routed databases: hold-buffer share, utilization, channels, Vt mix, clock tree, flat timing |
 | `make scan-shift`, `make reset-xprop`, `make scan-in-xprop` | scan flush of every chain, the four-state reset simulation (Icarus), and the four-state check that unknown partition scan inputs change no state in functional mode |
-| `make quadrant-eco` | the top's timing ECO on the routed database, in the same steps as the partition's |
+| `make quadrant-eco` | the top's timing ECO on the routed database, in the same steps as the partition's, with the clock nets of slow edge split and the strap inputs' hold buffers sized again; `make quadrant-eco2` is a second round outside `make signoff` |
+| `make port-slack` | the flat slack table of the partition port budgets (doc/port_budgets.rst), one corner a session |
 | `make signoff` | everything above from a clean checkout, then sign-off |
 | `make handoff`, `make handoff-check` | the views for chip integration from the final databases, and the comparison of the quadrant's Liberty with flat timing |
 | `make model` | the Murphi models, outside CI (about seven minutes) |
