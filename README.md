@@ -47,10 +47,15 @@ round on qt-16 (qt-16b) found that qt-16's first round had swapped clock
 cells to other thresholds (30 ps of tap skew at SS), and that 22 clock nets
 and the strap inputs' hold buffers held setup back; its repair reached setup
 -31.2 ps and hold -18.3 ps before its machine was shut down during routing.
-Those fixes are now in the top's single ECO round (commit 268246b), and
-`make signoff` from a clean clone of 268246b (rs-24 and qt-17) was under way
-when the figures of this README were written: both levels so far repeat
-rs-23 and qt-16 exactly, and none of its sign-off figures exist yet. The RTL
+Those fixes are now in the top's single ECO round (commit 268246b).
+`make signoff` from a clean clone of 268246b, taken up again by hand after
+a session stop, signed off the partition once more (rs-24: SIGNOFF PASS
+`ring_stop`, 27 checks, rs-23's figures and layout), and the partition's
+`signoff run --release` on it reads SIGNOFF PASS with 28 checks, its record
+matching runs/signoff.csv. The top of that build (qt-17) repeats qt-16 up
+to its detailed routing; its ECO round with the new fixes was under way
+when the figures of this README were written, so it has no routed or
+signed-off figure yet. The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
@@ -63,7 +68,7 @@ uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, `ring_stop` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks (rs-21: 28, the same figures; rs-20 was SIGNOFF OPEN on setup -2.2 ps and 2 slew pins) | rs-23, 4e6df61 (`make signoff`) |
+| Sign-off, `ring_stop` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks, and 28 with `--release` (record compared); rs-23 gave the same figures and layout (rs-21: 28 checks; rs-20 was SIGNOFF OPEN on setup -2.2 ps and 2 slew pins) | rs-24, 268246b (`make signoff` from a clean clone, taken up again by hand); rs-23, 4e6df61 |
 | Setup at SS, `ring_stop`, routed | 0 | sign-off +3.9 ps (rs-20 -2.2 ps, rs-18 -15.1 ps) | rs-23, 4e6df61; rs-21, 2e310f0 |
 | Setup at SS, `ring_stop`, global route | 0 | -6.1 ps (TNS -0.01 ns), from -30.4 ps in rs-17, by the hop lookup's AND-OR | rs-18, 48e173d |
 | Hold, `ring_stop`, routed | 0 | +5.1 ps, worst corner, in sign-off | rs-23, 4e6df61; rs-21, 2e310f0 |
@@ -142,13 +147,17 @@ uncertainty.
 - `reg_ack` is the acknowledge register gated by `rst_n`, a path from the
   reset port to an output, where the interface has every output driven
   from a register (found by reading the register block).
-- `make signoff` from a clean clone of 268246b (rs-24, qt-17) was under
-  way at the last commit: the partition routed as rs-23 did and the top's
-  tree stage gave qt-16's figures, so qt-16's synthesis by hand matches a
-  clean one. Its ECO rounds, routing and sign-off are not done, so the
-  first ECO round with the clock and hold-buffer fixes has no routed
-  figure yet. The release run, `make handoff` on it, and release 1.0 have
-  not been made.
+- `make signoff` from a clean clone of 268246b (rs-24, qt-17): the
+  partition is signed off again (rs-24), and the top repeats qt-16 through
+  its detailed routing, so qt-16's synthesis by hand matches a clean one.
+  The top's ECO round with the clock and hold-buffer fixes was still
+  running at the last commit, so it has no routed figure, and the top's
+  sign-off of this build has not run. The release run, `make handoff` on
+  it, and release 1.0 have not been made.
+- ECO routing time: a round's detailed routing does pin access, track
+  assignment and the first two iterations over the whole die however few
+  nets changed (rs-24's second round, 140 nets, 77 minutes at 8 threads),
+  so each round costs about as much as a new routing.
 - Run time: `make signoff` took about 7 hours on the machine of rs-23 and
   would take 12 to 14 hours on the machine of rs-24, where each stage ran
   2.1 to 2.7 times longer; the target is 5 hours. The top's detailed
