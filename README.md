@@ -53,9 +53,11 @@ a session stop, signed off the partition once more (rs-24: SIGNOFF PASS
 `ring_stop`, 27 checks, rs-23's figures and layout), and the partition's
 `signoff run --release` on it reads SIGNOFF PASS with 28 checks, its record
 matching runs/signoff.csv. The top of that build (qt-17) repeats qt-16 up
-to its detailed routing; its ECO round with the new fixes was under way
-when the figures of this README were written, so it has no routed or
-signed-off figure yet. The RTL
+to its detailed routing. Its ECO round with the new fixes repaired to
+setup -61.9 ps and hold -13.2 ps (with the 8 ps margin) on the extraction,
+against qt-16's -43.7 and -25.7 ps, since the swaps no longer speed up
+the east taps. Its routing was under way when the figures of this README
+were written, so it has no routed or signed-off figure yet. The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
@@ -127,9 +129,11 @@ uncertainty.
   levelling the taps instead puts the bridge's registers 32 ps after the
   partitions', which every tile input would pay (trial, not taken).
 - Top ECO routing meets `DRT-1231` at bridge register pins (SE and D) on
-  each run, on nets it did not touch; the fresh-session retry clears them
-  and routes again, which costs 25 to 50 minutes a run. The cause is not
-  found.
+  nets it did not touch; the fresh-session retry clears them and routes
+  again, which costs 25 to 50 minutes a run. qt-17's first run stopped in
+  pin access at the same SE pin as qt-16's, with no placement change within
+  2 um of the flop, so the router loses that pin's access when it reads the
+  net's old wires back; the fix is not made yet.
 - Top IR drop passes on qt-16 (VDD 1.357%, VSS 1.290%), an estimate while
   the register files have typical-only models; the margin to 1.5% is small.
 - The partition's SDC drives every input with a BUFx4 (13 ps at the pin),
@@ -157,7 +161,10 @@ uncertainty.
 - ECO routing time: a round's detailed routing does pin access, track
   assignment and the first two iterations over the whole die however few
   nets changed (rs-24's second round, 140 nets, 77 minutes at 8 threads),
-  so each round costs about as much as a new routing.
+  so each round costs about as much as a new routing. Holding the
+  unchanged nets as special wiring routed that round in 20.8 minutes at 4
+  threads, but left one short against a held wire, so it is not in the
+  flow (runs/README.rst, trial).
 - Run time: `make signoff` took about 7 hours on the machine of rs-23 and
   would take 12 to 14 hours on the machine of rs-24, where each stage ran
   2.1 to 2.7 times longer; the target is 5 hours. The top's detailed
