@@ -130,10 +130,11 @@ uncertainty.
   partitions', which every tile input would pay (trial, not taken).
 - Top ECO routing meets `DRT-1231` at bridge register pins (SE and D) on
   nets it did not touch; the fresh-session retry clears them and routes
-  again, which costs 25 to 50 minutes a run. qt-17's first run stopped in
-  pin access at the same SE pin as qt-16's, with no placement change within
-  2 um of the flop, so the router loses that pin's access when it reads the
-  net's old wires back; the fix is not made yet.
+  again, which costs 25 to 50 minutes a run. qt-17's first run stopped at
+  the same SE pin as qt-16's, in the first routing iteration after pin
+  access had found access points for every pin, with no placement change
+  within 2 um of the flop, so the net's old wires at the pin are the likely
+  cause; the fix is not made yet.
 - Top IR drop passes on qt-16 (VDD 1.357%, VSS 1.290%), an estimate while
   the register files have typical-only models; the margin to 1.5% is small.
 - The partition's SDC drives every input with a BUFx4 (13 ps at the pin),
