@@ -210,11 +210,10 @@ with an empty HOME and 4 and 2 threads (`CI_CORES`, `CI_FLOW_CORES`)
 beside the top's detailed routing on 10, passed all nine steps in 16.1
 minutes; the quadrant's mutant step took 13.2 of them. `.ci/run` on a
 clean clone of 4928a9e with the default thread counts took 15.4 minutes.
-`.ci/run` on a clean clone of a978ffc, with an empty HOME, passed all nine
-steps in 30.9 minutes beside `make signoff`'s partition routing and top
-placement on a slower machine (load up to 22 on 15 cores); the commits
-after a978ffc change `scripts/build.sh`, which CI does not run, run
-records, documents and the README.
+`.ci/run` on a clean clone of a2f3b99, with an empty HOME, passed all nine
+steps in 31.2 minutes beside the top's ECO routing on 14 threads, on the
+slower machine of rs-24 (a978ffc: 30.9 minutes beside `make signoff`);
+the commits after a2f3b99 change only run records and the README.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
