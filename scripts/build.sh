@@ -29,9 +29,18 @@ rm -f "$logs"/branch_*.done "$logs"/branch_*.failed
 # stamp themselves. A stage that ended well on the same content (its
 # stamp in build/logs) is kept, not run again, so a build that a stopped
 # session left half done goes on where it stopped. Any change of content
-# runs every stage again; a build folder from a clean checkout has no stamp.
+# runs the stages that read it again; a build folder from a clean checkout
+# has no stamp. The partition's stages leave out the files that only the
+# top reads, so a change of the top's flow or constraints keeps them.
 # BUILD_KEEP=0 runs every stage regardless.
-sources=$(git ls-files -z -- . ':!runs' ':!doc' ':!README.md' ':!scripts/build.sh' | xargs -0 sha1sum | sha1sum | cut -c1-40)
+content() {
+    git ls-files -z -- . ':!runs' ':!doc' ':!README.md' ':!scripts/build.sh' "$@" |
+        xargs -0 sha1sum | sha1sum | cut -c1-40
+}
+top_sources=$(content)
+partition_sources=$(content ':!flow/quadrant' ':!flow/quadrant.mk' ':!constraints/quadrant_*' \
+    ':!signoff/quadrant*' ':!designs/quadrant*')
+sources=$top_sources
 keep=${BUILD_KEEP:-1}
 
 stage() {
@@ -74,6 +83,7 @@ await() {
 }
 
 partition() {
+    local sources=$partition_sources
     stage ring_stop_route make ring_stop-final &&
     stage ring_stop_views_routed make ring_stop-views-routed &&
     touch "$logs/branch_routed_views.done" &&
@@ -91,8 +101,10 @@ top() {
     stage quadrant_eco make quadrant-eco-only QUADRANT_VIEWS="$PWD/build/ring_stop/views"
 }
 
+sources=$partition_sources
 stage ring_stop_place make ring_stop-place &&
 stage ring_stop_views_placed make ring_stop-views-placed || exit 1
+sources=$top_sources
 
 ( partition || { touch "$logs/branch_routed_views.failed" "$logs/branch_final_views.failed"; exit 1; } ) &
 partition_job=$!
