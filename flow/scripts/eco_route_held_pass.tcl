@@ -1,0 +1,259 @@
+# One routing pass of eco_route_held.tcl, in a session of its own
+#
+# Routes the nets without wires while every other net is held as special
+# wiring that the router can't move, then takes the nets at the remaining
+# markers off for the next pass. The database is read from
+# ECO_ROUTE_HELD_INPUT and written to ECO_ROUTE_HELD_OUTPUT with no net
+# special; ECO_ROUTE_HELD_SUMMARY gets the pass's figures. Markers that the
+# check of the previous pass found (ECO_ROUTE_HELD_MARKERS, when set) take
+# their nets off before the routing.
+
+source [file join [file dirname [info script]] eco_route_held_procs.tcl]
+read_db $::env(ECO_ROUTE_HELD_INPUT)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set start [clock seconds]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+# Nets at markers
+# A net is taken off when the report names it at a marker or one of its
+# shapes lies within twice the layer's width of the marker, the reach at
+# which the router itself rips nets up around a marker. It loses its
+# wires and keeps its guides, so the pass routes it again. Returns the
+# names of the nets taken off and the count of markers that touch no net
+# that can be routed.
+proc release_nets {markers} {
+    global block tech path_iterator path path_shape
+    set areas {}
+    foreach marker $markers {
+        lassign $marker type layer_name x1 y1 x2 y2 nets
+        set layer [$tech findLayer $layer_name]
+        set reach [expr {$layer eq "NULL" ? 0 : 2 * [$layer getWidth]}]
+        set found {}
+        foreach name $nets {
+            dict set found $name 1
+        }
+        lappend areas [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}] $found]
+    }
+    if {[llength $areas] == 0} {
+        return {{} 0}
+    }
+    set all_x1 [tcl::mathfunc::min {*}[lmap area $areas {lindex $area 0}]]
+    set all_y1 [tcl::mathfunc::min {*}[lmap area $areas {lindex $area 1}]]
+    set all_x2 [tcl::mathfunc::max {*}[lmap area $areas {lindex $area 2}]]
+    set all_y2 [tcl::mathfunc::max {*}[lmap area $areas {lindex $area 3}]]
+    set routable {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set routable [$net getName] $net
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $path_iterator begin $wire
+        while {[$path_iterator getNextPath $path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set sx1 [$shape xMin]
+                set sy1 [$shape yMin]
+                set sx2 [$shape xMax]
+                set sy2 [$shape yMax]
+                if {$sx2 < $all_x1 || $sx1 > $all_x2 || $sy2 < $all_y1 || $sy1 > $all_y2} continue
+                set index 0
+                foreach area $areas {
+                    lassign $area x1 y1 x2 y2 found
+                    if {$sx2 >= $x1 && $sx1 <= $x2 && $sy2 >= $y1 && $sy1 <= $y2} {
+                        dict set found [$net getName] 1
+                        lset areas $index 4 $found
+                    }
+                    incr index
+                }
+            }
+        }
+    }
+    set released {}
+    set stuck 0
+    foreach area $areas {
+        set taken 0
+        foreach name [dict keys [lindex $area 4]] {
+            if {[dict exists $routable $name]} {
+                dict set released $name 1
+                incr taken
+            }
+        }
+        if {$taken == 0} {
+            incr stuck
+        }
+    }
+    foreach name [dict keys $released] {
+        set wire [[dict get $routable $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [list [lsort [dict keys $released]] $stuck]
+}
+
+set released_before {}
+if {[info exists ::env(ECO_ROUTE_HELD_MARKERS)] && $::env(ECO_ROUTE_HELD_MARKERS) ne ""} {
+    lassign [release_nets [eco_route_held_read_markers $::env(ECO_ROUTE_HELD_MARKERS) $dbu]] released_before stuck
+    utl::info FLW 897 "eco_route_held: [llength $released_before] nets taken off at the markers of the last check: [join $released_before]"
+    if {$stuck} {
+        utl::warn FLW 882 "eco_route_held: $stuck markers touch no net that can be routed again"
+    }
+}
+
+# Nets to route
+set routed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend routed $net
+    }
+}
+
+# Nets to hold
+# A net with wires inside the guides of a net to route, on the guide's
+# layer or the next one up or down, stays a regular net with its wires, as
+# in the whole-die routing, where the router first routes around such nets
+# and rips them up only in its later iterations. Held as special wiring
+# there, the router does not see some of its own corner spacing violations
+# against them (gcd ECO: corner spacing on M2 between a new via and a held
+# via, found only by a fresh check).
+set tile [expr {$dbu / 2}]
+set covered {}
+foreach net $routed {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set level [[$guide getLayer] getRoutingLevel]
+        for {set i [expr {[$box xMin] / $tile}]} {$i <= [$box xMax] / $tile} {incr i} {
+            for {set j [expr {[$box yMin] / $tile}]} {$j <= [$box yMax] / $tile} {incr j} {
+                foreach near_level [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+                    dict set covered $near_level,$i,$j 1
+                }
+            }
+        }
+    }
+}
+set held {}
+set near {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set inside 0
+    $path_iterator begin [$net getWire]
+    while {!$inside && [$path_iterator getNextPath $path]} {
+        while {!$inside && [$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+            } else {
+                set levels [list [[$shape getTechLayer] getRoutingLevel]]
+            }
+            for {set i [expr {[$shape xMin] / $tile}]} {!$inside && $i <= [$shape xMax] / $tile} {incr i} {
+                for {set j [expr {[$shape yMin] / $tile}]} {!$inside && $j <= [$shape yMax] / $tile} {incr j} {
+                    foreach level $levels {
+                        if {[dict exists $covered $level,$i,$j]} {
+                            set inside 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$inside} {
+        lappend near $net
+    } else {
+        lappend held $net
+    }
+}
+
+# Held nets as special wiring
+# The router reads only the special wiring of a special net, so each held
+# net gets a copy of its wires as special boxes. The router also destroys
+# the wires of every net when it writes its result, so the held nets' own
+# wires are detached until it is done; they are what the result keeps.
+# Their guides are set aside too, since the router stops on a special
+# net's guides (DRT-0218), and so are their pins' preferred access points,
+# which pin access does not renew for a special net and which then point
+# at access points that it has replaced (signal 11 in
+# dbITerm::setAccessPoint as the router writes its result).
+set shapes 0
+set wires {}
+set guides {}
+foreach net $held {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+    }
+    $wire detach
+    dict set wires [$net getName] $wire
+
+    set saved {}
+    foreach guide [$net getGuides] {
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set guides [$net getName] $saved
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+    $net setSpecial
+}
+utl::info FLW 880 "eco_route_held: [llength $routed] nets to route, [llength $near] kept regular beside them,\
+    [llength $held] held ($shapes shapes) in [expr {[clock seconds] - $start}] s"
+
+detailed_route {*}$::env(ECO_ROUTE_HELD_ARGS) -output_drc $::env(ECO_ROUTE_HELD_DRC)
+set markers [detailed_route_num_drvs]
+
+# Held nets back to regular wiring, with their wires and guides
+foreach net $held {
+    set name [$net getName]
+    $net destroySWires
+    $net clearSpecial
+    [dict get $wires $name] attach $net
+    foreach saved [lreverse [dict get $guides $name]] {
+        lassign $saved layer via_layer box congested connected jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $connected
+        $guide setIsJumper $jumper
+    }
+}
+
+set released {}
+set stuck 0
+if {$markers > 0} {
+    lassign [release_nets [eco_route_held_read_markers $::env(ECO_ROUTE_HELD_DRC) $dbu]] released stuck
+    utl::info FLW 881 "eco_route_held: $markers markers left, [llength $released] nets taken off for the next pass: [join $released]"
+    if {$stuck} {
+        utl::warn FLW 882 "eco_route_held: $stuck markers touch no net that can be routed again"
+    }
+}
+
+write_db $::env(ECO_ROUTE_HELD_OUTPUT)
+set channel [open $::env(ECO_ROUTE_HELD_SUMMARY) w]
+puts $channel [list routed [llength $routed] routed_nets [lsort [lmap net $routed {$net getName}]] near [llength $near] \
+    near_nets [lsort [lmap net $near {$net getName}]] held [llength $held] \
+    shapes $shapes markers $markers released [llength $released] released_nets $released stuck $stuck \
+    seconds [expr {[clock seconds] - $start}]]
+close $channel
