@@ -115,13 +115,13 @@ for {set pass 1} {$pass <= $passes && !$done} {incr pass} {
     set channel [open $::env(ECO_ROUTE_HELD_SUMMARY)]
     set summary [read $channel]
     close $channel
-    foreach name [concat [dict get $summary routed_nets] [dict get $summary near_nets]] {
+    foreach name [dict get $summary routed_nets] {
         dict set routed_nets $name 1
     }
     set markers [dict get $summary markers]
     set iterations [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $text] {set count}]
-    utl::info FLW 891 "eco_route_held: pass $pass routed [dict get $summary routed] nets beside [dict get $summary near]\
-        regular ones, with [dict get $summary held] held\
+    utl::info FLW 891 "eco_route_held: pass $pass routed [dict get $summary routed] nets, [dict get $summary near] held as fixed\
+        and [dict get $summary held] as special wiring\
         in [expr {[clock seconds] - $start}] s; markers by iteration [join $iterations {, }]"
     set check_markers ""
     if {$markers > 0} {

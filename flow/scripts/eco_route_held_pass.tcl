@@ -95,6 +95,71 @@ proc release_nets {markers} {
     return [list [lsort [dict keys $released]] $stuck]
 }
 
+# A net's wires encoded again with the given wire type, FIXED or ROUTED.
+# Handles the paths, points, vias and patches that the router writes;
+# returns 0, leaving the wires as they are, for anything else.
+set decoder [odb::dbWireDecoder]
+set encoder [odb::dbWireEncoder]
+proc encode_wires {net type} {
+    global decoder encoder
+    set wire [$net getWire]
+    $decoder begin $wire
+    set items {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $::odb::dbWireDecoder_PATH {
+                set rule NULL
+                if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    set rule [$decoder getRule]
+                }
+                lappend items [list path [$decoder getLayer] $rule]
+            } \
+            $::odb::dbWireDecoder_POINT {
+                lappend items [list point {*}[$decoder getPoint]]
+            } \
+            $::odb::dbWireDecoder_POINT_EXT {
+                lappend items [list point {*}[$decoder getPoint_ext]]
+            } \
+            $::odb::dbWireDecoder_VIA {
+                lappend items [list via [$decoder getVia]]
+            } \
+            $::odb::dbWireDecoder_TECH_VIA {
+                lappend items [list tech_via [$decoder getTechVia]]
+            } \
+            $::odb::dbWireDecoder_RECT {
+                # getRect has no Tcl form: the four offsets follow the
+                # opcode in the wire's data
+                set id [$decoder getJunctionId]
+                lappend items [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}]]
+            } \
+            default {
+                return 0
+            }
+    }
+    odb::dbWire_destroy $wire
+    $encoder begin [odb::dbWire_create $net]
+    foreach item $items {
+        set values [lrange $item 1 end]
+        switch [lindex $item 0] {
+            path {
+                lassign $values layer rule
+                if {$rule eq "NULL"} {
+                    $encoder newPath $layer $type
+                } else {
+                    $encoder newPath $layer $type $rule
+                }
+            }
+            point { $encoder addPoint {*}$values }
+            via { $encoder addVia {*}$values }
+            tech_via { $encoder addTechVia {*}$values }
+            rect { $encoder addRect {*}$values }
+        }
+    }
+    $encoder end
+    return 1
+}
+
 set released_before {}
 if {[info exists ::env(ECO_ROUTE_HELD_MARKERS)] && $::env(ECO_ROUTE_HELD_MARKERS) ne ""} {
     lassign [release_nets [eco_route_held_read_markers $::env(ECO_ROUTE_HELD_MARKERS) $dbu]] released_before stuck
@@ -115,11 +180,11 @@ foreach net [$block getNets] {
 
 # Nets to hold
 # A net with wires inside the guides of a net to route, on the guide's
-# layer or the next one up or down, stays a regular net with its wires, as
-# in the whole-die routing, where the router first routes around such nets
-# and rips them up only in its later iterations. Held as special wiring
-# there, the router does not see some of its own corner spacing violations
-# against them (gcd ECO: corner spacing on M2 between a new via and a held
+# layer or the next one up or down, is held as a regular net with fixed
+# wires, which the router neither moves nor writes back. The others are
+# held as special wiring, which costs the router far less than regular
+# nets, but against which it does not see some of its own corner spacing
+# violations (gcd ECO: corner spacing on M2 between a new via and a held
 # via, found only by a fresh check).
 set tile [expr {$dbu / 2}]
 set covered {}
@@ -165,7 +230,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$inside} {
+    if {$inside && [encode_wires $net FIXED]} {
         lappend near $net
     } else {
         lappend held $net
@@ -220,13 +285,16 @@ foreach net $held {
     }
     $net setSpecial
 }
-utl::info FLW 880 "eco_route_held: [llength $routed] nets to route, [llength $near] kept regular beside them,\
-    [llength $held] held ($shapes shapes) in [expr {[clock seconds] - $start}] s"
+utl::info FLW 880 "eco_route_held: [llength $routed] nets to route, [llength $near] held as fixed wiring beside them,\
+    [llength $held] as special wiring ($shapes shapes) in [expr {[clock seconds] - $start}] s"
 
 detailed_route {*}$::env(ECO_ROUTE_HELD_ARGS) -output_drc $::env(ECO_ROUTE_HELD_DRC)
 set markers [detailed_route_num_drvs]
 
 # Held nets back to regular wiring, with their wires and guides
+foreach net $near {
+    encode_wires $net ROUTED
+}
 foreach net $held {
     set name [$net getName]
     $net destroySWires
