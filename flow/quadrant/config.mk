@@ -155,6 +155,13 @@ export QUADRANT_HTREE_BUFFER = BUFx12_ASAP7_75t_L
 export QUADRANT_HTREE_SPACING = 80
 export QUADRANT_CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export QUADRANT_GATE_BALANCE = 20
+# Clock gates are cloned to at most this many registers each and drive them
+# as this cell (gate_clone.tcl), and the bridge branch is laid out on the
+# leg like a partition's ("leg") rather than straight to the bridge tree's
+# root ("direct"); htree.tcl gives the reasons.
+export QUADRANT_GATE_GROUP ?= 12
+export QUADRANT_GATE_CELL ?= ICGx4_ASAP7_75t_L
+export QUADRANT_BRIDGE_BRANCH ?= leg
 export QUADRANT_MACRO_CLOCK_LEAD = 60
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -36,3 +36,5 @@ if {[llength $::quadrant_macro_clocks] != 20} {
 }
 utl::info FLW 983 "cts: [llength $::quadrant_partition_clocks] partition and\
  [llength $::quadrant_macro_clocks] macro clock pins taken off clk"
+
+source [file join [file dirname [info script]] gate_clone.tcl]

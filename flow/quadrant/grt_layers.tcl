@@ -29,8 +29,13 @@ if {[llength $quadrant_tap_nets] != 4} {
 # than the east ones, and the partition taps spread 23.4 ps where the
 # estimates had them within 1 ps. The legs also skip the global router and
 # get M6 guides along the channel from tap_guides.tcl.
+# A bridge branch laid on the leg (QUADRANT_BRIDGE_BRANCH leg) is a leg too.
+set ::quadrant_leg_pattern {^clk_htree_(west|east)_([0-9]+|branch)$}
+if {$::env(QUADRANT_BRIDGE_BRANCH) eq "leg"} {
+  set ::quadrant_leg_pattern {^clk_htree_(west|east|bridge)_([0-9]+|branch)$}
+}
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_htree_(west|east)_([0-9]+|branch)$} [$net getName]]} {
+  if {[regexp $::quadrant_leg_pattern [$net getName]]} {
     $net setSpecial
     lappend quadrant_leg_nets $net
   }

@@ -232,9 +232,15 @@ foreach iterm [$clock_net getITerms] {
 # buffer halfway between the two partitions' pins, and one tap buffer under
 # each pin. The tap buffer's net climbs to the pin on M7.
 set tap_nets {}
+set leg_steps {}
+set tap_offsets {}
 dict for {side pair} $halves {
   set branch_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
   set step [expr {($branch_x - $middle_x) / ($repeaters + 1)}]
+  lappend leg_steps [expr {abs($step)}]
+  foreach stop $pair {
+    lappend tap_offsets [expr {abs([lindex $stop 0] - $branch_x)}]
+  }
   set net [buffer_from $root_net $master htree_${side}_0 [expr {$middle_x - $half_width}] $leg_y]
   for {set index 1} {$index <= $repeaters} {incr index} {
     set x [expr {$middle_x + $index * $step - $half_width}]
@@ -292,18 +298,42 @@ foreach inst $root_buffers {
 }
 set stages [expr {$repeaters + 2}]
 set net $root_net
-for {set index 0} {$index < $stages} {incr index} {
-  set share [expr {double($index) / $stages}]
-  set x [expr {$middle_x + $share * ($bridge_x - $middle_x) - $half_width}]
-  set y [expr {$leg_y + $share * ($bridge_y - $leg_y)}]
-  set net [buffer_from $net $master htree_bridge_$index $x $y]
+if {$::env(QUADRANT_BRIDGE_BRANCH) eq "leg"} {
+  # The branch copies a partition's on the leg: the same stages, as far
+  # apart, out to the west and back, and a tap whose net climbs to the
+  # bridge tree's root as a partition's tap net climbs to its pin. Match
+  # buffers in a short branch (qt-15's trial) are cell delay where a
+  # partition's branch is mostly wire, so they balanced the taps at SS and
+  # left the bridge tap 18 ps early at FF.
+  set leg_step [expr {[tcl::mathop::+ {*}$leg_steps] / [llength $leg_steps]}]
+  set tap_offset [expr {[tcl::mathop::+ {*}$tap_offsets] / [llength $tap_offsets]}]
+  set outward [expr {$stages / 2}]
+  set x $middle_x
+  for {set index 0} {$index < $stages} {incr index} {
+    if {$index > 0} {
+      set x [expr {$index <= $outward ? $x - $leg_step : $x + $leg_step}]
+    }
+    set net [buffer_from $net $master htree_bridge_$index [expr {$x - $half_width}] $leg_y]
+  }
+  set tap_x [expr {$x + $tap_offset}]
+  set tap_y $leg_y
+} else {
+  for {set index 0} {$index < $stages} {incr index} {
+    set share [expr {double($index) / $stages}]
+    set x [expr {$middle_x + $share * ($bridge_x - $middle_x) - $half_width}]
+    set y [expr {$leg_y + $share * ($bridge_y - $leg_y)}]
+    set net [buffer_from $net $master htree_bridge_$index $x $y]
+  }
+  set tap_x $bridge_x
+  set tap_y $bridge_y
 }
 set bridge_tap_buffer [odb::dbInst_create $block $master htree_tap_bridge]
 [$bridge_tap_buffer findITerm A] connect $net
 [$bridge_tap_buffer findITerm Y] connect $bridge_root
-$bridge_tap_buffer setLocation [expr {round($bridge_x - $half_width)}] [expr {round($bridge_y)}]
+$bridge_tap_buffer setLocation [expr {round($tap_x - $half_width)}] [expr {round($tap_y)}]
 $bridge_tap_buffer setPlacementStatus PLACED
-utl::info FLW 990 "clock: bridge tap at ([format %.1f [um $bridge_x]], [format %.1f [um $bridge_y]]) um, the centre of $bridge_roots root buffers"
+utl::info FLW 990 "clock: bridge tap at ([format %.1f [um $tap_x]], [format %.1f [um $tap_y]]) um, the bridge tree's root at\
+ ([format %.1f [um $bridge_x]], [format %.1f [um $bridge_y]]) um, the centre of $bridge_roots root buffers"
 dict set tap_nets bridge $bridge_root
 utl::info FLW 997 "clock: H-tree with $repeaters repeaters a half, legs at y [format %.3f [um $leg_y]] um"
 
@@ -430,8 +460,18 @@ proc bridge_mean {} {
 proc partition_mean {} {
   return [expr {[partition_arrival slow] + [dict get $::quadrant_partition_latency slow mean]}]
 }
-proc bridge_tap {} {
-  return [clock_arrival [get_pins htree_tap_bridge/Y] slow]
+# The bridge tap is read at the first of its loads, as the tap check does,
+# so that a tap in the south channel counts its climb like a partition's.
+proc bridge_tap {{corner slow}} {
+  set net [get_nets -of_objects [get_pins htree_tap_bridge/Y]]
+  set times {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set time [clock_arrival $pin $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [tcl::mathfunc::min {*}$times]
 }
 
 # When the bridge tree is the deeper one, the partitions wait for it on a
@@ -453,7 +493,7 @@ if {$early > 0 && $spare > 0} {
   pad_clock [[$bridge_tap_buffer findITerm A] getNet] htree_bridge_match $target bridge_tap \
     $tap_x $tap_y [list [$bridge_tap_buffer findITerm A]]
 }
-set bridge_tree [pad_clock $bridge_root htree_bridge_pad [partition_mean] bridge_mean $tap_x $tap_y]
+set bridge_tree [pad_clock $bridge_root htree_bridge_pad [partition_mean] bridge_mean $bridge_x $bridge_y]
 
 # Macro clocks
 # The macros hang on the bridge tree's root net through a trunk buffer
@@ -529,9 +569,21 @@ pad_clock $bridge_tree htree_macro_pad [expr {[bridge_mean] - $::env(QUADRANT_MA
 # or a partition's, would pass the limit.
 lassign [arrival_spread $::quadrant_registers slow] mean low high
 set partition_tail [expr {[dict get $::quadrant_partition_latency slow max] - [dict get $::quadrant_partition_latency slow mean]}]
-set target [expr {min($insertion_aim, $insertion_limit - 5.0 - max($high - $mean, $partition_tail))}]
+# The latest bridge register counts from the partitions' mean, which the
+# padding moves, since the bridge's mean can lie after it.
+set target [expr {min($insertion_aim, $insertion_limit - 5.0 - max($high - [partition_mean], $partition_tail))}]
 set pad_x [expr {$root_x - $half_width}]
-pad_clock $clock_net htree_root_pad $target partition_mean $pad_x $leg_y
+set padded [pad_clock $clock_net htree_root_pad $target partition_mean $pad_x $leg_y]
+
+# The padding takes the count nearest its target, which can put the latest
+# register past the limit: one pad less then.
+set high [lindex [arrival_spread $::quadrant_registers slow] 2]
+if {$high > $insertion_limit - 5.0 && $padded ne $clock_net} {
+  unbuffer $padded
+  estimate_parasitics -placement
+  utl::info FLW 948 [format "clock: one root pad taken out, the latest register at %.1f ps" \
+    [lindex [arrival_spread $::quadrant_registers slow] 2]]
+}
 
 global_connect
 detailed_placement
@@ -543,11 +595,10 @@ foreach corner $corners {
   set taps {}
   dict for {name net} $tap_nets {
     if {$name eq "bridge"} {
-      set pin [get_pins htree_tap_bridge/Y]
+      set time [bridge_tap $corner]
     } else {
-      set pin [get_pins $name/clk]
+      set time [clock_arrival [get_pins $name/clk] $corner]
     }
-    set time [clock_arrival $pin $corner]
     lappend taps $time
     puts $report "tap_${name}_${corner}_ps: [format %.1f $time]"
   }

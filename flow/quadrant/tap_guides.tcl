@@ -111,9 +111,12 @@ utl::info FLW 970 "guides laid for $count H-tree taps"
 # where it lies off it, and one M6 run joins them along that row, so that
 # both halves route alike on the layer the tree was planned on.
 set stack {M1 M2 M3 M4 M5 M6 M7}
+if {![info exists ::quadrant_leg_pattern]} {
+  utl::error FLW 975 "tap guides: the leg nets are named in grt_layers.tcl, which has not run"
+}
 set legs 0
 foreach net [$block getNets] {
-  if {![regexp {^clk_htree_(west|east)_([0-9]+|branch)$} [$net getName]]} {
+  if {![regexp $::quadrant_leg_pattern [$net getName]]} {
     continue
   }
   $net clearSpecial
