@@ -56,8 +56,18 @@ matching runs/signoff.csv. The top of that build (qt-17) repeats qt-16 up
 to its detailed routing. Its ECO round with the new fixes repaired to
 setup -61.9 ps and hold -13.2 ps (with the 8 ps margin) on the extraction,
 against qt-16's -43.7 and -25.7 ps, since the swaps no longer speed up
-the east taps. Its routing was under way when the figures of this README
-were written, so it has no routed or signed-off figure yet. The RTL
+the east taps. Its routing ended with its session, so it has no routed or
+signed-off figure. A later `make signoff` from a clean clone of acea010
+repeated the partition's detailed routing once more (rs-25, 463,381 um),
+and its ECO rounds had not ended at the last commit. Its top was taken on
+by hand as qt-18 with a new bridge clock (commit 0c669a5): the clock gates
+cloned to twelve registers each as ICGx4, and the bridge's branch of the
+H-tree laid on the south-channel leg like a partition's. At the tree stage
+(estimate) its tap spread is 11.3 ps at SS and 7.7 ps at FF, within 15 ps
+at both corners with the bridge's registers about 10 ps after the
+partitions' (a trial on qt-15 met both only with them 32 ps after), and
+its global routing has no overflow; it has not been routed in detail (runs/README.rst, rs-25 and
+qt-18). The RTL
 is frozen (commit 1319810, see the specification's Die outline at RTL
 freeze); four changes have been made since, each with its reason from a
 report: the register block reads only the stops' field bits, the
@@ -92,7 +102,7 @@ uncertainty.
 | Hold buffers | under 10% of standard-cell area | 2.77% in the partition; 2.30% in the top, routed | rs-23; qt-16 |
 | SLVT share | at most 28% of cells | 6.1% in the partition; 8.4% in the top | rs-23; qt-16 |
 | Partition clock | insertion and skew | 273.1 ps and 54.6 ps at SS, 170.0 ps and 42.0 ps at FF (extracted; own check passes) | rs-23 |
-| Tap spread | within 15 ps at SS and FF | extracted: 34.1 ps at SS (partitions alone 21.5 ps, bridge tap 303.8 ps the latest), 6.8 ps at FF (own check fails at SS); tree stage, estimate: 10.6 ps at SS, 18.4 ps at FF | qt-16, e0ac398 |
+| Tap spread | within 15 ps at SS and FF | qt-18 (0c669a5), tree stage, estimate: 11.3 ps at SS, 7.7 ps at FF, with the bridge's registers 11.4 and 8.0 ps after the partitions' (not routed yet); qt-16, extracted: 34.1 ps at SS (partitions alone 21.5 ps, bridge tap 303.8 ps the latest), 6.8 ps at FF (own check fails at SS); tree stage, estimate: 10.6 ps at SS, 18.4 ps at FF | qt-16, e0ac398 |
 | Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 483.8 to 627.6 ps (mean 531.9; the latest `u_bridge.ring`, on a long leaf in the south channel), flat skew 143.8 ps; FF 399.8 ps and 98.0 ps | qt-16 with rs-23 |
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle; 38.38 GB/s counted at the RTL's outgoing registers, empty slots only at start-up) | bench workload, 242f417; runs/throughput.rst |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model's copy of the run: 0.441; best model change tried 0.932, which needs a protocol change) | bench workload, 242f417; runs/throughput.rst |
@@ -124,17 +134,24 @@ uncertainty.
   register at FF. The same long leaves make `stop_reset_n[3]` the bridge's
   latest register. These registers need a place beside the bridge or a leaf
   of their own.
-- Tap spread at FF: 18.4 ps at the tree stage against 15 ps, because the
-  bridge's tree below its tap is one level deeper than a partition's;
-  levelling the taps instead puts the bridge's registers 32 ps after the
-  partitions', which every tile input would pay (trial, not taken).
+- Tap spread: qt-16 read 18.4 ps at FF at the tree stage and 34.1 ps at
+  SS once extracted. qt-18's tree (commit 0c669a5) reads 11.3 and 7.7 ps
+  at the tree stage, with the bridge's registers about 10 ps after the
+  partitions' and hold on the strap inputs 7 ps worse (-50.2 ps at the
+  tree stage's repair); whether it holds once routed and extracted, where
+  qt-16's partition taps alone spread 21.5 ps, is not known yet.
 - Top ECO routing meets `DRT-1231` at bridge register pins (SE and D) on
   nets it did not touch; the fresh-session retry clears them and routes
   again, which costs 25 to 50 minutes a run. qt-17's first run stopped at
   the same SE pin as qt-16's, in the first routing iteration after pin
   access had found access points for every pin, with no placement change
-  within 2 um of the flop, so the net's old wires at the pin are the likely
-  cause; the fix is not made yet.
+  within 2 um of the flop. The router's source shows the cause: in an ECO
+  its first iteration sets a net up from the net's old wires and takes the
+  pin into whichever routing tile the old wire meets it in, without asking
+  whether the pin has an access point there, and ASAP7's SE pins are long
+  M2 straps that cross tile edges. A check that clears exactly those nets
+  before the ECO routing is the fix still to write (runs/README.rst,
+  DRT-1231 in the router's source).
 - Top IR drop passes on qt-16 (VDD 1.357%, VSS 1.290%), an estimate while
   the register files have typical-only models; the margin to 1.5% is small.
 - The partition's SDC drives every input with a BUFx4 (13 ps at the pin),
