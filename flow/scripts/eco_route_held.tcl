@@ -72,12 +72,12 @@ proc marker_key {marker} {
 }
 
 # Routing passes, each followed by its check
-# A pass whose router leaves markers is followed by the next pass. The
-# check runs the router's checker afresh on the result, since the router
-# sees the held wires only as special wiring and in ECO rounds on gcd has
-# left a corner spacing against a held via that its own final check did
-# not report. Markers that the check finds and that were not there before
-# the routing go to the next pass.
+# A pass whose router leaves markers is followed by the next pass. A pass
+# that the router ends clean is checked afresh by the router's checker,
+# since the router does not see some of its own violations against the
+# nets held as special wiring (eco_route_held_pass.tcl). Markers that the
+# check finds and that were not there before the routing go to the next
+# pass.
 set dbu [$block getDbUnitsPerMicron]
 # ECO_ROUTE_HELD_PASSES: routing passes at most
 set passes [expr {[env_var_exists_and_non_empty ECO_ROUTE_HELD_PASSES] ? $::env(ECO_ROUTE_HELD_PASSES) : 3}]
@@ -87,12 +87,17 @@ set routed_nets {}
 set check_markers ""
 set reports $::env(REPORTS_DIR)/6_0_eco_route_held
 set candidate ${stem}_checked.odb
+set fixed_zone [expr {[env_var_exists_and_non_empty ECO_ROUTE_HELD_FIXED_ZONE] ? $::env(ECO_ROUTE_HELD_FIXED_ZONE) : ""}]
 for {set pass 1} {$pass <= $passes && !$done} {incr pass} {
     set ::env(ECO_ROUTE_HELD_INPUT) ${stem}_[expr {$pass - 1}].odb
     set ::env(ECO_ROUTE_HELD_OUTPUT) ${stem}_$pass.odb
     set ::env(ECO_ROUTE_HELD_DRC) ${reports}_${pass}_drc.rpt
     set ::env(ECO_ROUTE_HELD_SUMMARY) ${stem}_$pass.txt
     set ::env(ECO_ROUTE_HELD_MARKERS) $check_markers
+    # The later passes route few nets, so the nets beside them are held as
+    # fixed wiring, which the router checks against in full
+    # (eco_route_held_pass.tcl).
+    set ::env(ECO_ROUTE_HELD_FIXED_ZONE) [expr {$fixed_zone ne "" ? $fixed_zone : $pass > 1}]
     set log $::env(LOG_DIR)/6_0_eco_route_held_$pass.log
     set start [clock seconds]
     set ok [run_session eco_route_held_pass.tcl $log]
@@ -163,8 +168,15 @@ for {set pass 1} {$pass <= $passes && !$done} {incr pass} {
         }
         set new [lmap marker $found {expr {[dict exists $before [marker_key $marker]] ? [continue] : $marker}}]
     }
+    # A marker on one net alone is left to the router, whose own check
+    # passes it: the checker reads a routed net's shapes back from the
+    # database and finds spacing and end-of-line markers inside some nets
+    # that the router's final check passes, in the flow's own routing too
+    # (gcd: net124 on M3 in 5_2_route.odb).
+    set same_net [lmap marker $new {expr {[llength [lsort -unique [lindex $marker 6]]] == 1 && [lindex $marker 7] == 0 ? $marker : [continue]}}]
+    set new [lmap marker $new {expr {[lsearch -exact $same_net $marker] >= 0 ? [continue] : $marker}}]
     utl::info FLW 899 "eco_route_held: check of pass $pass found [llength $found] markers around the routed nets,\
-        [llength $new] of them new"
+        [llength $new] of them new between nets, [llength $same_net] new on one net"
     if {[llength $new] == 0} {
         set done 1
         break

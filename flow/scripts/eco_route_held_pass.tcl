@@ -179,16 +179,20 @@ foreach net [$block getNets] {
 }
 
 # Nets to hold
-# A net with wires inside the guides of a net to route, on the guide's
-# layer or the next one up or down, is held as a regular net with fixed
-# wires, which the router neither moves nor writes back. The others are
-# held as special wiring, which costs the router far less than regular
-# nets, but against which it does not see some of its own corner spacing
-# violations (gcd ECO: corner spacing on M2 between a new via and a held
-# via, found only by a fresh check).
+# Every net that keeps its wires is held as special wiring, which the
+# router neither moves nor writes back. With ECO_ROUTE_HELD_FIXED_ZONE=1, a
+# net with wires inside the guides of a net to route, on the guide's layer
+# or the next one up or down, is held instead as a regular net with fixed
+# wires: the router does not see some of its own corner spacing violations
+# against special wiring (gcd ECO: corner spacing on M2 between a new via
+# and a held via, found only by the check that follows the pass), but it
+# sees them against fixed wires. On the partition that zone held 24,439 of
+# 35,966 nets and took the router past 14 GB within its first iteration,
+# so it is off by default.
 set tile [expr {$dbu / 2}]
 set covered {}
-foreach net $routed {
+set zone [expr {[info exists ::env(ECO_ROUTE_HELD_FIXED_ZONE)] && $::env(ECO_ROUTE_HELD_FIXED_ZONE) eq "1"}]
+foreach net [expr {$zone ? $routed : {}}] {
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         set level [[$guide getLayer] getRoutingLevel]
@@ -207,7 +211,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set inside 0
     $path_iterator begin [$net getWire]
-    while {!$inside && [$path_iterator getNextPath $path]} {
+    while {$zone && !$inside && [$path_iterator getNextPath $path]} {
         while {!$inside && [$path_iterator getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} {
