@@ -229,8 +229,14 @@ minutes; the quadrant's mutant step took 13.2 of them. `.ci/run` on a
 clean clone of 4928a9e with the default thread counts took 15.4 minutes.
 `.ci/run` on a clean clone of a2f3b99, with an empty HOME, passed all nine
 steps in 31.2 minutes beside the top's ECO routing on 14 threads, on the
-slower machine of rs-24 (a978ffc: 30.9 minutes beside `make signoff`);
-the commits after a2f3b99 change only run records and the README.
+slower machine of rs-24 (a978ffc: 30.9 minutes beside `make signoff`).
+`make ci` on a clean clone of 0c669a5 with an empty HOME, run without
+`.ci/run`'s package step, passed 8 of 9 steps in 33.0 minutes beside the
+partition's ECO routing on 8 threads; its model-test step failed only
+because pytest, which `.ci/run` installs, was missing, and the same 29
+tests passed once it was installed. The commits after 0c669a5 change the
+records, the README and the held-net ECO routing scripts, which CI does not
+run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
