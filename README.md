@@ -186,9 +186,8 @@ uncertainty.
   the rest held, in passes that release the held nets at each marker left,
   and checks the result; it is not in the make targets, and its run on
   rs-25's first ECO round (819 nets) had not ended at the last commit. The
-  router's own reading of the ECO (runs/README.rst, DRT-1231 in the
-  router's source) confirms that OpenROAD 26Q2 has no mode that routes
-  only the changed nets over part of the die.
+  router's source (runs/README.rst, DRT-1231 in the router's source) has
+  no mode that routes only the changed nets over part of the die.
 - Run time: `make signoff` took about 7 hours on the machine of rs-23 and
   would take 12 to 14 hours on the machine of rs-24, where each stage ran
   2.1 to 2.7 times longer; the target is 5 hours. The top's detailed
