@@ -126,7 +126,7 @@ for {set pass 1} {$pass <= $passes && !$done} {incr pass} {
     set markers [dict get $summary markers]
     set iterations [lmap {match count} [regexp -all -inline {Number of violations = (\d+)} $text] {set count}]
     utl::info FLW 891 "eco_route_held: pass $pass routed [dict get $summary routed] nets, [dict get $summary near] held as fixed\
-        and [dict get $summary held] as special wiring\
+        and [dict get $summary held] as special wiring ([dict get $summary out] of them out of view)\
         in [expr {[clock seconds] - $start}] s; markers by iteration [join $iterations {, }]"
     set check_markers ""
     if {$markers > 0} {

@@ -14,9 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
-# Router's checker on regions
-# The regions are checked one by one, since a check of the whole die does
-# not fit in memory on the partition.
+# Router's checker on regions, one by one
 proc check_regions {regions report} {
     global block
     set markers 0
@@ -219,6 +217,20 @@ while {$merged} {
     }
     set regions $result
 }
+# The checker's memory grows with the area it checks, past 11 GB for the
+# whole partition, so no region is checked in one piece wider or taller
+# than 40 um.
+set size [expr {40 * $dbu}]
+set pieces {}
+foreach region $regions {
+    lassign $region x1 y1 x2 y2
+    for {set x $x1} {$x < $x2} {incr x $size} {
+        for {set y $y1} {$y < $y2} {incr y $size} {
+            lappend pieces [list $x $y [expr {min($x + $size, $x2)}] [expr {min($y + $size, $y2)}]]
+        }
+    }
+}
+set regions $pieces
 set channel [open $::env(ECO_ROUTE_HELD_REGIONS_OUT) w]
 puts $channel $regions
 close $channel

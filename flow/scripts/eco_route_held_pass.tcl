@@ -180,22 +180,37 @@ foreach net [$block getNets] {
 
 # Nets to hold
 # Every net that keeps its wires is held as special wiring, which the
-# router neither moves nor writes back. With ECO_ROUTE_HELD_FIXED_ZONE=1, a
-# net with wires inside the guides of a net to route, on the guide's layer
-# or the next one up or down, is held instead as a regular net with fixed
-# wires: the router does not see some of its own corner spacing violations
-# against special wiring (gcd ECO: corner spacing on M2 between a new via
-# and a held via, found only by the check that follows the pass), but it
-# sees them against fixed wires. On the partition that zone held 24,439 of
-# 35,966 nets and took the router past 14 GB within its first iteration,
-# so it is off by default.
+# router neither moves nor writes back.
+#
+# A held net none of whose shapes comes within a micron of the guides of a
+# net to route is left out of the router's view altogether: the router
+# holds about 8 GB on the partition for its first iteration with no held
+# wire in view, and 10.6 to 11.6 GB with all of them. The check that
+# follows the pass reads every wire again.
+#
+# With ECO_ROUTE_HELD_FIXED_ZONE=1, a net with wires inside the guides of a
+# net to route, on the guide's layer or the next one up or down, is held
+# instead as a regular net with fixed wires: the router does not see some
+# of its own corner spacing violations against special wiring (gcd ECO:
+# corner spacing on M2 between a new via and a held via, found only by the
+# check that follows the pass), but it sees them against fixed wires. On
+# the partition that zone held 24,439 of 35,966 nets and took the router
+# past 14 GB within its first iteration, so eco_route_held.tcl sets it only
+# for the passes after the first, which route few nets.
 set tile [expr {$dbu / 2}]
-set covered {}
 set zone [expr {[info exists ::env(ECO_ROUTE_HELD_FIXED_ZONE)] && $::env(ECO_ROUTE_HELD_FIXED_ZONE) eq "1"}]
-foreach net [expr {$zone ? $routed : {}}] {
+set covered {}
+set view {}
+foreach net $routed {
     foreach guide [$net getGuides] {
         set box [$guide getBox]
         set level [[$guide getLayer] getRoutingLevel]
+        for {set i [expr {[$box xMin] / $tile - 2}]} {$i <= [$box xMax] / $tile + 2} {incr i} {
+            for {set j [expr {[$box yMin] / $tile - 2}]} {$j <= [$box yMax] / $tile + 2} {incr j} {
+                dict set view $i,$j 1
+            }
+        }
+        if {!$zone} continue
         for {set i [expr {[$box xMin] / $tile}]} {$i <= [$box xMax] / $tile} {incr i} {
             for {set j [expr {[$box yMin] / $tile}]} {$j <= [$box yMax] / $tile} {incr j} {
                 foreach near_level [list [expr {$level - 1}] $level [expr {$level + 1}]] {
@@ -207,12 +222,14 @@ foreach net [expr {$zone ? $routed : {}}] {
 }
 set held {}
 set near {}
+set out {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set inside 0
+    set seen 0
     $path_iterator begin [$net getWire]
-    while {$zone && !$inside && [$path_iterator getNextPath $path]} {
-        while {!$inside && [$path_iterator getNextShape $path_shape]} {
+    while {!($inside || ($seen && !$zone)) && [$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
@@ -223,9 +240,12 @@ foreach net [$block getNets] {
             } else {
                 set levels [list [[$shape getTechLayer] getRoutingLevel]]
             }
-            for {set i [expr {[$shape xMin] / $tile}]} {!$inside && $i <= [$shape xMax] / $tile} {incr i} {
-                for {set j [expr {[$shape yMin] / $tile}]} {!$inside && $j <= [$shape yMax] / $tile} {incr j} {
-                    foreach level $levels {
+            for {set i [expr {[$shape xMin] / $tile}]} {$i <= [$shape xMax] / $tile} {incr i} {
+                for {set j [expr {[$shape yMin] / $tile}]} {$j <= [$shape yMax] / $tile} {incr j} {
+                    if {[dict exists $view $i,$j]} {
+                        set seen 1
+                    }
+                    foreach level [expr {$zone ? $levels : {}}] {
                         if {[dict exists $covered $level,$i,$j]} {
                             set inside 1
                         }
@@ -238,6 +258,9 @@ foreach net [$block getNets] {
         lappend near $net
     } else {
         lappend held $net
+        if {!$seen} {
+            dict set out [$net getName] 1
+        }
     }
 }
 
@@ -258,7 +281,7 @@ foreach net $held {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
     $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
+    while {![dict exists $out [$net getName]] && [$path_iterator getNextPath $path]} {
         while {[$path_iterator getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} {
@@ -290,7 +313,8 @@ foreach net $held {
     $net setSpecial
 }
 utl::info FLW 880 "eco_route_held: [llength $routed] nets to route, [llength $near] held as fixed wiring beside them,\
-    [llength $held] as special wiring ($shapes shapes) in [expr {[clock seconds] - $start}] s"
+    [expr {[llength $held] - [dict size $out]}] as special wiring ($shapes shapes), [dict size $out] out of view,\
+    in [expr {[clock seconds] - $start}] s"
 
 detailed_route {*}$::env(ECO_ROUTE_HELD_ARGS) -output_drc $::env(ECO_ROUTE_HELD_DRC)
 set markers [detailed_route_num_drvs]
@@ -324,7 +348,7 @@ if {$markers > 0} {
 
 write_db $::env(ECO_ROUTE_HELD_OUTPUT)
 set channel [open $::env(ECO_ROUTE_HELD_SUMMARY) w]
-puts $channel [list routed [llength $routed] routed_nets [lsort [lmap net $routed {$net getName}]] near [llength $near] \
+puts $channel [list routed [llength $routed] routed_nets [lsort [lmap net $routed {$net getName}]] near [llength $near] out [dict size $out] \
     near_nets [lsort [lmap net $near {$net getName}]] held [llength $held] \
     shapes $shapes markers $markers released [llength $released] released_nets $released stuck $stuck \
     seconds [expr {[clock seconds] - $start}]]
