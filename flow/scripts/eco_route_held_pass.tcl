@@ -183,10 +183,12 @@ foreach net [$block getNets] {
 # router neither moves nor writes back.
 #
 # A held net none of whose shapes comes within a micron of the guides of a
-# net to route is left out of the router's view altogether: the router
-# holds about 8 GB on the partition for its first iteration with no held
-# wire in view, and 10.6 to 11.6 GB with all of them. The check that
-# follows the pass reads every wire again.
+# net to route is left out of the router's view altogether, which spares
+# the router its shapes. The check that follows the pass reads every wire
+# again. On the partition's first ECO round (819 nets to route) the router
+# held 7.7 GB at a quarter of its first iteration with no held net in
+# view, 10.6 GB at 40% with all of them, and 12.0 GB at 70% with the
+# 6,109 of 35,966 that lie away from the guides left out.
 #
 # With ECO_ROUTE_HELD_FIXED_ZONE=1, a net with wires inside the guides of a
 # net to route, on the guide's layer or the next one up or down, is held
