@@ -184,8 +184,14 @@ uncertainty.
   threads, but left one short against a held wire (runs/README.rst,
   trial). flow/scripts/eco_route_held.tcl now routes the changed nets with
   the rest held, in passes that release the held nets at each marker left,
-  and checks the result; it is not in the make targets, and its run on
-  rs-25's first ECO round (819 nets) had not ended at the last commit. The
+  and checks the result; it is not in the make targets. On gcd it
+  routed and checked clean, and each check failed on a broken input; on
+  a copy of rs-25's first ECO round (819 nets) the router passed 12 GB in
+  its first iteration in all six attempts and was stopped, since its
+  memory follows the die rather than the nets routed (the flow's routing
+  of that round: 17.9 GB, 81 min at 8 threads, clean). Its own DRC check
+  also flags two markers on the flow's clean result, so it needs
+  calibrating before use. The
   router's source (runs/README.rst, DRT-1231 in the router's source) has
   no mode that routes only the changed nets over part of the die.
 - Run time: `make signoff` took about 7 hours on the machine of rs-23 and
