@@ -27,17 +27,15 @@ if {[catch {
   exit 2
 }
 
-# Setup is judged at SS and hold at FF, and the other side is printed too.
-if {$corner eq "SS"} {
-  set figure [format "setup_wns=%.1fps,setup_tns=%.1fps" $setup_wns $setup_tns]
-  set pass [expr {$setup_wns >= 0}]
-} else {
-  set figure [format "hold_wns=%.1fps,hold_tns=%.1fps" $hold_wns $hold_tns]
-  set pass [expr {$hold_wns >= 0}]
-}
-if {$pass} {
+# Setup and hold are both judged at each corner
+set figure [format "setup_wns=%.1fps,setup_tns=%.1fps,hold_wns=%.1fps,hold_tns=%.1fps" \
+  $setup_wns $setup_tns $hold_wns $hold_tns]
+set misses {}
+if {$setup_wns < 0} { lappend misses setup }
+if {$hold_wns < 0} { lappend misses hold }
+if {[llength $misses] == 0} {
   puts "PASS $name $figure"
   exit 0
 }
-puts "FAIL $name $figure wns>=0ps"
+puts "FAIL $name $figure [join $misses +]_wns>=0ps"
 exit 1
