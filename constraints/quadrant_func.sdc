@@ -20,6 +20,14 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# The partitions' register files are timed here only where both levels are
+# read flat, so their derate is set wherever their Liberty is loaded.
+set partition_macros [get_lib_cells -quiet */fakeregfile_64x64]
+if {[llength $partition_macros]} {
+  set_timing_derate -cell_delay -early 0.90 $partition_macros
+  set_timing_derate -cell_delay -late 1.10 $partition_macros
+}
+
 # scan enable
 # Held low for sign-off in this mode. The placement flow sets
 # QUADRANT_SCAN_EN_FREE and leaves scan_en free, so that the shift paths get

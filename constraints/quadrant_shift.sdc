@@ -20,10 +20,18 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
+# The partitions' register files are timed here only where both levels are
+# read flat, so their derate is set wherever their Liberty is loaded.
+set partition_macros [get_lib_cells -quiet */fakeregfile_64x64]
+if {[llength $partition_macros]} {
+  set_timing_derate -cell_delay -early 0.90 $partition_macros
+  set_timing_derate -cell_delay -late 1.10 $partition_macros
+}
+
 # scan enable
-# Shift holds scan_en high, so every flop takes its scan input and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed like any other input here. It falls after the last shift
+# and the next edge captures, so it must reach every scan flop and clock gate
+# of both levels within one shift period.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -8,11 +8,9 @@ set_clock_uncertainty -setup 25 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Scan enable
-# Held high for sign-off, so that every flop takes SI and every clock gate is open.
-# The placement flow sets RING_STOP_SCAN_EN_FREE and leaves it free.
-if {![info exists ::env(RING_STOP_SCAN_EN_FREE)]} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Timed like any other input. It falls after the last shift and the next edge
+# captures, so it must reach every scan flop and clock gate within one shift
+# period.
 
 # On-chip variation
 set_timing_derate -early 0.95

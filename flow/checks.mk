@@ -26,14 +26,17 @@ CHECKS_STA = sta -no_init -exit
 CHECKS_LAYOUT = check-hold-ring_stop check-hold-quadrant check-utilization-ring_stop \
 	check-utilization-quadrant check-channels check-vt-ring_stop check-vt-quadrant
 CHECKS_TIMING = check-clock-ring_stop-SS check-clock-ring_stop-FF check-clock-quadrant-SS \
-	check-clock-quadrant-FF check-flat-SS check-flat-FF
-CHECKS_ALL = $(CHECKS_LAYOUT) $(CHECKS_TIMING)
+	check-clock-quadrant-FF check-flat-SS check-flat-FF check-scan-enable-ring_stop-SS \
+	check-scan-enable-ring_stop-FF check-scan-enable-quadrant-SS check-scan-enable-quadrant-FF
+CHECKS_CONSTRAINTS = check-sdc-derates
+CHECKS_ALL = $(CHECKS_CONSTRAINTS) $(CHECKS_LAYOUT) $(CHECKS_TIMING)
 
 .PHONY: checks $(CHECKS_ALL)
 
 # Every check runs, and the target fails if any of them did
 checks: | $(CHECKS_BUILD)
-	@cd $(CHECKS_BUILD) && rm -f hold_*.log utilization_*.log vt_*.log channels.log clock_*.log flat_*.log
+	@cd $(CHECKS_BUILD) && rm -f hold_*.log utilization_*.log vt_*.log channels.log clock_*.log flat_*.log \
+		scan_enable_*.log sdc_derates.log
 	@failed=""; \
 	for target in $(CHECKS_ALL); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
@@ -73,6 +76,20 @@ $(filter check-flat-%,$(CHECKS_ALL)): check-flat-%: $(CHECK_RING_STOP_SPEF) $(CH
 	$(CHECKS_ENV) CHECK_LEVEL=quadrant CHECK_CORNER=$* \
 		CHECK_REPORT=$(CHECKS_BUILD)/flat_$*_paths.rpt $(CHECKS_STA) $(CHECKS_HOME)/scripts/checks/flat_sta.tcl \
 		> $(CHECKS_BUILD)/flat_$*.log 2>&1; status=$$?; tail -n 30 $(CHECKS_BUILD)/flat_$*.log; exit $$status
+
+# Shift mode: scan_en timed to every SE pin, check-scan-enable-LEVEL-CORNER
+$(filter check-scan-enable-ring_stop-%,$(CHECKS_ALL)): check-scan-enable-ring_stop-%: $(CHECK_RING_STOP_SPEF) | $(CHECKS_BUILD)
+	$(CHECKS_ENV) CHECK_LEVEL=ring_stop CHECK_CORNER=$* $(CHECKS_STA) $(CHECKS_HOME)/scripts/checks/scan_enable.tcl \
+		> $(CHECKS_BUILD)/scan_enable_ring_stop_$*.log 2>&1; status=$$?; tail -n 30 $(CHECKS_BUILD)/scan_enable_ring_stop_$*.log; exit $$status
+
+$(filter check-scan-enable-quadrant-%,$(CHECKS_ALL)): check-scan-enable-quadrant-%: $(CHECK_RING_STOP_SPEF) $(CHECK_QUADRANT_SPEF) | $(CHECKS_BUILD)
+	$(CHECKS_ENV) CHECK_LEVEL=quadrant CHECK_CORNER=$* $(CHECKS_STA) $(CHECKS_HOME)/scripts/checks/scan_enable.tcl \
+		> $(CHECKS_BUILD)/scan_enable_quadrant_$*.log 2>&1; status=$$?; tail -n 30 $(CHECKS_BUILD)/scan_enable_quadrant_$*.log; exit $$status
+
+# Doubled derate on every typical-only register file, in each SDC
+check-sdc-derates: | $(CHECKS_BUILD)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh $(CHECKS_HOME)/scripts/checks/sdc_derates.tcl \
+		> $(CHECKS_BUILD)/sdc_derates.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/sdc_derates.log; exit $$status
 
 $(CHECKS_BUILD)/ring_stop.spef: $(CHECK_RING_STOP_DB) | $(CHECKS_BUILD)
 	CHECK_DB=$< CHECK_SPEF=$@ PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

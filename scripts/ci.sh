@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Continuous integration: function checks, model tests, partition placement,
-# early sign-off at both levels and the floorplan check
+# early sign-off at both levels, the floorplan check and the SDCs' derates
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,6 +43,7 @@ step ring_stop_place make ring_stop-place RING_STOP_CORES="$flow_cores"
 step ring_stop_abstract make ring_stop-abstract RING_STOP_CORES="$flow_cores"
 step ring_stop_early signoff run signoff/ring_stop.toml --early build/ring_stop/results/asap7/ring_stop/base/3_place.odb -j "$flow_cores" --out "$out/ring_stop.early"
 step ring_stop_floorplan make ring_stop-check
+step sdc_derates make check-sdc-derates
 
 # Top level from its synthesized netlist
 step quadrant_synth make quadrant-synth QUADRANT_THREADS="$flow_cores"
@@ -56,7 +57,7 @@ passed=0
 failed=0
 missed=()
 for name in ring_stop_function quadrant_function model_tests ring_stop_place ring_stop_abstract \
-        ring_stop_early ring_stop_floorplan quadrant_synth quadrant_early; do
+        ring_stop_early ring_stop_floorplan sdc_derates quadrant_synth quadrant_early; do
     if [ -f "$out/$name.status" ] && [ "$(cut -d' ' -f1 "$out/$name.status")" = passed ]; then
         passed=$((passed + 1))
     else

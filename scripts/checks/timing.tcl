@@ -1,5 +1,5 @@
 # Shared setup of the timing checks (sourced by sta): one corner, one level,
-# the final netlists with their extracted parasitics and the functional SDC
+# the final netlists with their extracted parasitics and the SDC of one mode
 
 set repository [file normalize [file join [file dirname [info script]] .. ..]]
 if {[info exists ::env(PLATFORM_DIR)]} {
@@ -98,19 +98,21 @@ proc read_parasitics {} {
 read_parasitics
 puts "parasitics [expr {$level eq "quadrant" ? "$top_spef, then " : ""}]$partition_spef[expr {$level eq "quadrant" ? " for [join $partitions {, }]" : ""}]"
 
-# Functional constraints, with the tree built and scan_en held low. OpenSTA
-# times the SDC's set_load on the ports only once the parasitics are read
-# again, so they are read a second time.
+# The sign-off constraints of one mode (functional unless CHECK_MODE says
+# shift), with the tree built. OpenSTA times the SDC's set_load on the ports
+# only once the parasitics are read again, so they are read a second time.
+set mode [setting CHECK_MODE func]
+if {$mode ni {func shift}} { error "CHECK_MODE must be func or shift" }
 unset -nocomplain ::env(QUADRANT_SCAN_EN_FREE) ::env(RING_STOP_SCAN_EN_FREE)
 set ::clock_tree_built 1
-set sdc [require_file $repository/constraints/${level}_func.sdc "functional SDC"]
+set sdc [require_file $repository/constraints/${level}_${mode}.sdc "$mode SDC"]
 read_sdc $sdc
 puts "constraints $sdc"
 
 # The SDC's false path to the partitions' scan_in pins names leaf pins of the
 # partition's abstract. Flat, they are hierarchical pins, which OpenSTA drops
 # as endpoints (warning 1551), so the same exception is set through them.
-if {$level eq "quadrant"} {
+if {$level eq "quadrant" && $mode eq "func"} {
   set scan_inputs [get_pins -quiet {u_stop*/scan_in[*]}]
   if {[llength $scan_inputs]} { set_false_path -setup -through $scan_inputs }
 }
