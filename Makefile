@@ -22,6 +22,11 @@ function:
 	signoff run signoff/ring_stop.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ring_stop.function
 	signoff run signoff/quadrant.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/quadrant.function
 
+# Stalled destinations behind the bridge, outside the sign-off bench
+.PHONY: bench-stall
+bench-stall:
+	bash scripts/bench_stall.sh
+
 # Reference model
 test-model:
 	python3 -m pytest -q tests

@@ -839,6 +839,7 @@ module quadrant
   register_block u_registers (
     .clk                   (clk),
     .rst_n                 (register_reset_n),
+    .rst_next_n            (reset_n_sync),
     .reg_req               (reg_req),
     .reg_write             (reg_write),
     .reg_addr              (reg_addr),

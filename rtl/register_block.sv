@@ -4,12 +4,15 @@
 // either served from the quadrant slice or forwarded on the registered bus
 // to one ring-stop slice, whose acknowledge and read data come back through
 // a register to reg_ack and reg_rdata. Slices 5 to 7 and unused offsets
-// read zero and ignore writes, and reg_ack stays low while in reset.
+// read zero and ignore writes. The port's two output registers take the
+// reset one stage ahead of the block, so they are clear from the edge at
+// which the block enters reset.
 module register_block
   import majorca_pkg::*;
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 rst_next_n,
 
   // quadrant register port
   input  logic                                 reg_req,
@@ -45,7 +48,6 @@ module register_block
 
   logic                    busy;
   logic                    local_pending;
-  logic                    ack;
   logic [2:0]              slice;
   logic                    write;
   logic [REG_OFFSET_W-1:0] offset;
@@ -60,7 +62,7 @@ module register_block
   // accept a new request
   // The requester still holds reg_req in the acknowledge cycle, so a request
   // is taken only when we are idle and not acknowledging.
-  assign accept = reg_req & ~busy & ~ack;
+  assign accept = reg_req & ~busy & ~reg_ack;
   assign request_slice = reg_addr[REG_ADDR_W-1:REG_OFFSET_W];
 
   always_ff @(posedge clk) begin
@@ -150,13 +152,16 @@ module register_block
   end
 
   // acknowledge and read data
-  // Read data is zero for a write.
+  // Read data is zero for a write. Both registers are cleared by the stage
+  // that feeds the block's reset register, because a request in flight
+  // would otherwise load its read data at that edge and show it without
+  // its acknowledge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack <= 1'b0;
+    if (!rst_next_n) begin
+      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      ack <= local_pending | stop_done;
+      reg_ack <= local_pending | stop_done;
       if (local_pending) begin
         reg_rdata <= write ? '0 : local_rdata;
       end else if (stop_done) begin
@@ -166,9 +171,6 @@ module register_block
       end
     end
   end
-
-  // hold the acknowledge low from the first cycle of reset
-  assign reg_ack = ack & rst_n;
 
   // the stops' read data above their fields
   /* verilator lint_off UNUSEDSIGNAL */

@@ -23,6 +23,8 @@ module quadrant_tb;
   int    base = 6;
   int    link_delay = 2;
   int    watchdog = 20000;
+  string mirror_kind = "bench";
+  string stall_kind = "tile";
 
   // Loop bounds of the model and the run sequence are set at run time to keep
   // the loops rolled. Unrolled, they give C++ too large to compile.
@@ -50,6 +52,8 @@ module quadrant_tb;
     void'($value$plusargs("ring=%d", ring));
     void'($value$plusargs("base=%d", base));
     void'($value$plusargs("link_delay=%d", link_delay));
+    void'($value$plusargs("mirror=%s", mirror_kind));
+    void'($value$plusargs("stall=%s", stall_kind));
     if (link_delay < 1 || link_delay > MAX_LINK) link_delay = 2;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -374,7 +378,7 @@ module quadrant_tb;
     int layer;
     int dest;
     int inj;        // stop that injects the flit on this ring
-    int ch;         // source channel: tile requester 0..2, ring queue 0, mirror 3
+    int ch;         // source channel: tile requester 0..2, ring queue 0, mirror 3 (or 4, see m_list)
     int target;     // ejecting stop on this ring
     int key;
     int seq;
@@ -417,7 +421,7 @@ module quadrant_tb;
     r.inj = inj;
     r.ch = ch;
     r.target = target_of(inj, dest);
-    r.key = ((inj * 4 + ch) * 64 + dest) * 2 + layer;
+    r.key = ((inj * 8 + ch) * 64 + dest) * 2 + layer;
     if (!seq_next.exists(r.key)) seq_next[r.key] = 0;
     r.seq = seq_next[r.key];
     seq_next[r.key] = r.seq + 1;
@@ -781,6 +785,17 @@ module quadrant_tb;
   bit            m_withhold [4] = '{0, 0, 0, 0};
   bit            m_junk = 0;
   int            junk_ids [$];
+
+  // Data senders of the ingress_stall run
+  // The bench's sender keeps a list per ingress queue of ours, the
+  // quadrant's one per egress queue of the mirror's bridge, by the direction
+  // in which a flit reached that bridge. Flits of those two lists come from
+  // different stops, so each list keeps its own order (channel 3 or 4). The
+  // lists have no bound, so the offered rate holds through a stall.
+  int            m_offer_pct = 0;
+  int            m_offer_stops [$];
+  int            m_list [2][$];
+  bit            m_list_turn = 0;
 
   // departures from the bridge's egress queues, by layer, as the direction
   // of the queue
@@ -1489,6 +1504,14 @@ module quadrant_tb;
           end
         end
       end
+      if (up && far && !out_dv) begin
+        id = mirror_list_send();
+        if (id != 0) begin
+          mark_entry(id);
+          sb[id].sent = now + 1;
+          out_dv = 1; out_df = payload(id); out_dd = sb[id].dest;
+        end
+      end
       if (m_settle > 0) m_settle--;
     end
     // flits and credits that the quadrant must discard
@@ -1576,6 +1599,15 @@ module quadrant_tb;
         end
         if (t >= 0) m_sendq[l].push_back(new_flit(l, t, md(base + BRIDGE_POSITION), 3, 1));
       end
+      // Stops on both sides of the mirror's bridge send to every
+      // destination, so the quadrant's sender draws each flit's egress
+      // queue at random.
+      if (m_offer_pct > 0 && rnd(100) < m_offer_pct) begin
+        t = m_offer_stops[rnd(m_offer_stops.size())];
+        dir = mirror_kind == "quadrant" ? rnd(2) : dir_to(md(base + BRIDGE_POSITION), t);
+        id = new_flit(DATA, ring * 32 + t, md(base + BRIDGE_POSITION), mirror_kind == "quadrant" && dir == WB ? 4 : 3, 1);
+        m_list[dir].push_back(id);
+      end
     end
 
     // ---- commit the outside registers and drive the quadrant's edges
@@ -1654,6 +1686,25 @@ module quadrant_tb;
     m_occ[q]++;
     if (m_occ[q] > INGRESS_DEPTH) fail($sformatf("mirror: ingress queue %0d overflows", q));
     deliver(id, MIRROR, layer, flit, dest, -1, -1, "mirror");
+  endfunction
+
+  function automatic int list_credit(int id);
+    return credit_bit(DATA, dir_to(md(base + BRIDGE_POSITION), sb[id].target));
+  endfunction
+
+  // The head of each list leaves only against a credit for the ingress
+  // queue that it enters, and the two heads take turns when both can go.
+  function automatic int mirror_list_send();
+    bit ready [2];
+    int pick, id;
+    for (int k = 0; k < 2; k++)
+      ready[k] = m_list[k].size() > 0 && m_credit[list_credit(m_list[k][0])] > 0;
+    if (!ready[0] && !ready[1]) return 0;
+    pick = ready[1] && (m_list_turn || !ready[0]) ? 1 : 0;
+    m_list_turn = pick == 0;
+    id = m_list[pick].pop_front();
+    m_credit[list_credit(id)]--;
+    return id;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2957,6 +3008,77 @@ module quadrant_tb;
     drain_and_check();
   endtask
 
+  // The mirror sends data flits at 0.6 a cycle, each to tile2, tile3 or
+  // tile0 at random (+stall=tile), or to tile3 or the stop five hops east
+  // of the bridge, in the next quadrant (+stall=outside), from the sender
+  // that +mirror=bench or +mirror=quadrant names. From cycle 4,500 of the
+  // traffic tile2 holds its data eject ready low, or that outside stop
+  // issues no data tokens, and the crossing flits for the other
+  // destinations must keep 85% of their rate. Tile3 is measured in cycles
+  // 500 to 2,500 and then 5,500 to 7,500, tile0 in 2,500 to 4,500 and then
+  // 7,500 to 9,500.
+  task automatic run_ingress_stall();
+    int bridge = md(base + BRIDGE_POSITION);
+    int outside = md(base + 7);
+    bit tile_case = stall_kind == "tile";
+    int stalled = tile_case ? tile_stop(2) : outside;
+    int marks [6] = '{500, 2500, 4500, 5500, 7500, 9500};
+    int start;
+    real rate_before, rate_during;
+
+    if (!tile_case && stall_kind != "outside") begin
+      fail($sformatf("unknown stall kind %s", stall_kind));
+      return;
+    end
+    if (mirror_kind != "bench" && mirror_kind != "quadrant") begin
+      fail($sformatf("unknown mirror kind %s", mirror_kind));
+      return;
+    end
+
+    clear_traffic();
+    m_offer_stops.delete();
+    m_offer_stops.push_back(tile_stop(3));
+    m_offer_stops.push_back(stalled);
+    if (tile_case) m_offer_stops.push_back(tile_stop(0));
+    m_offer_pct = 60;
+    gen_on = 1;
+    start = cyc;
+    for (int k = 0; k < 6; k++) begin
+      cycles(start + marks[k] - cyc);
+      snapshot(k);
+      if (k == 2 && tile_case) tile_rdy[2][DATA] = 0;
+      else if (k == 2) token_withheld[lane_of(DATA, EB)][outside] = 1;
+    end
+
+    // rates at the tiles
+    rate_before = rate_of(0, 1, bridge, tile_stop(3), DATA, 2000);
+    rate_during = rate_of(3, 4, bridge, tile_stop(3), DATA, 2000);
+    $display("%s mirror, %s stop %0d stalled: tile3 takes %.3f crossing flits a cycle before, %.3f during",
+             mirror_kind, tile_case ? "tile2's" : "outside", stalled, rate_before, rate_during);
+    if (rate_during < 0.85 * rate_before)
+      fail($sformatf("crossing flits to tile3 fell from %.3f to %.3f a cycle behind the stalled stop %0d", rate_before, rate_during, stalled));
+    if (tile_case) begin
+      rate_before = rate_of(1, 2, bridge, tile_stop(0), DATA, 2000);
+      rate_during = rate_of(4, 5, bridge, tile_stop(0), DATA, 2000);
+      $display("%s mirror, tile2's stop %0d stalled: tile0 takes %.3f crossing flits a cycle before, %.3f during",
+               mirror_kind, stalled, rate_before, rate_during);
+      if (rate_during < 0.85 * rate_before)
+        fail($sformatf("crossing flits to tile0 fell from %.3f to %.3f a cycle behind the stalled stop %0d", rate_before, rate_during, stalled));
+    end
+    if (flow_count(3, 5, -1, stalled, DATA) != 0)
+      fail($sformatf("stop %0d took data flits in cycles 5,500 to 9,500 of its stall", stalled));
+
+    // the stall ends and the backlog drains
+    gen_on = 0;
+    m_offer_pct = 0;
+    tile_rdy[2][DATA] = 100;
+    token_withheld[lane_of(DATA, EB)][outside] = 0;
+    $display("%0d flits made, %0d still waiting at the mirror when the stall ends", created, m_list[0].size() + m_list[1].size());
+    start = cyc;
+    while (outstanding() > 0 && cyc - start < 8000) cycles(20);
+    drain_and_check();
+  endtask
+
   task automatic run_quadrant_reset();
     logic [31:0] data;
     int latency, fall;
@@ -3168,6 +3290,40 @@ module quadrant_tb;
     delivered_at.delete();
   endtask
 
+  // A read of u_stop0's DATA_THRESHOLD is in flight when rst_n falls, 1 to
+  // 3 cycles after its request, so that its acknowledge would load at edge
+  // 3, 2 or 1 of the reset. At edge 1 or 2 it is acknowledged as usual. At
+  // edge 3 reg_ack is held low, the per-cycle port check fails any read
+  // data shown without it, and the request is served after the reset.
+  task automatic check_read_into_reset(int latency);
+    logic [31:0] data;
+    int edge_number;
+    string line = "";
+    for (int lead = 1; lead < latency; lead++) begin
+      edge_number = latency - lead;
+      fork
+        reg_access(0, slice_addr(1, 2), '0, data);
+        begin
+          while (reg_req !== 1'b1) cycles(1);
+          while (cyc < rq_req_cyc + lead - 1) cycles(1);
+          quad_reset(6);
+        end
+      join
+      line = {line, $sformatf(" %0d", rq_ack_cyc - rq_req_cyc)};
+      if (data !== THRESHOLD_RESET)
+        fail($sformatf("DATA_THRESHOLD read with rst_n falling %0d cycles after its request returned %08h", lead, data));
+      if (edge_number < 3 && rq_ack_cyc != rq_req_cyc + latency)
+        fail($sformatf("DATA_THRESHOLD read due at edge %0d of the reset acknowledged %0d cycles after its request, expected %0d",
+                       edge_number, rq_ack_cyc - rq_req_cyc, latency));
+      if (edge_number >= 3 && rq_ack_cyc != release_cyc + 3 + latency)
+        fail($sformatf("DATA_THRESHOLD read due at edge %0d of the reset acknowledged %0d cycles after rst_n rose, expected %0d",
+                       edge_number, rq_ack_cyc - release_cyc, 3 + latency));
+      wait_link();
+    end
+    $display("DATA_THRESHOLD reads with rst_n falling 1 to %0d cycles after the request: acknowledged after%s cycles",
+             latency - 1, line);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     int latency, fall;
@@ -3251,6 +3407,7 @@ module quadrant_tb;
     reg_expect(slice_addr(2, 0), stop_node(2), "STOP_ID after the reset");
     wait_link();
     reg_expect(slice_addr(0, 1), 32'h3, "BRIDGE_STATUS after the reset");
+    check_read_into_reset(latency);
 
     // light traffic to finish
     clear_traffic();
@@ -3326,6 +3483,7 @@ module quadrant_tb;
       "random":         begin watchdog = 16000; run_random(); end
       "pass_budget":    begin watchdog = 6000; run_pass_budget(); end
       "unpromised_arrival": begin watchdog = 6000; run_unpromised_arrival(); end
+      "ingress_stall":  begin watchdog = 24000; run_ingress_stall(); end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
