@@ -31,15 +31,22 @@ rm -f "$logs"/branch_*.done "$logs"/branch_*.failed
 # session left half done goes on where it stopped. Any change of content
 # runs the stages that read it again; a build folder from a clean checkout
 # has no stamp. The partition's stages leave out the files that only the
-# top reads, so a change of the top's flow or constraints keeps them.
+# top reads, so a change of the top's flow or constraints keeps them, and the
+# layout stages leave out the benches, models, checks and sign-off
+# configurations, which only the sign-off stages read.
 # BUILD_KEEP=0 runs every stage regardless.
 content() {
     git ls-files -z -- . ':!runs' ':!doc' ':!README.md' ':!scripts/build.sh' "$@" |
         xargs -0 sha1sum | sha1sum | cut -c1-40
 }
-top_sources=$(content)
-partition_sources=$(content ':!flow/quadrant' ':!flow/quadrant.mk' ':!constraints/quadrant_*' \
-    ':!signoff/quadrant*' ':!designs/quadrant*')
+top_only=(':!flow/quadrant' ':!flow/quadrant.mk' ':!constraints/quadrant_*' ':!signoff/quadrant*' ':!designs/quadrant*')
+checks_only=(':!tb' ':!tests' ':!model' ':!signoff' ':!.ci' ':!scripts/checks' ':!scripts/ci.sh'
+    ':!scripts/signoff.sh' ':!scripts/bench_stall.sh' ':!scripts/scan_shift.sh' ':!scripts/scan_in_xprop.sh'
+    ':!scripts/reset_xprop.sh' ':!flow/checks.mk' ':!flow/sim.mk')
+top_sources=$(content "${checks_only[@]}")
+top_signoff_sources=$(content)
+partition_sources=$(content "${top_only[@]}" "${checks_only[@]}")
+partition_signoff_sources=$(content "${top_only[@]}")
 sources=$top_sources
 keep=${BUILD_KEEP:-1}
 
@@ -90,6 +97,7 @@ partition() {
     stage ring_stop_eco make ring_stop-eco3 &&
     stage ring_stop_views make ring_stop-abstract &&
     touch "$logs/branch_final_views.done" &&
+    sources=$partition_signoff_sources &&
     stage ring_stop_signoff bash scripts/signoff.sh ring_stop
 }
 
@@ -118,6 +126,7 @@ top_status=$?
 # The top's sign-off and the own checks need both levels built; a partition
 # that built but missed its own sign-off still fails the whole run.
 if [ "$top_status" -eq 0 ] && [ -e "$logs/branch_final_views.done" ]; then
+    sources=$top_signoff_sources
     stage quadrant_signoff bash scripts/signoff.sh quadrant
     signoff_status=$?
 else
