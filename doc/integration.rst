@@ -335,6 +335,3 @@ limits stand on the latest layout, qt-16 (the top on rs-23's partition):
 * The quadrant's mutation score is 24 of 30 against 85%. The six survivors
   need strap values that no placement gives, or a buffer overflow that the
   credits prevent.
-* ``reg_ack`` is the acknowledge register gated by ``rst_n``, a path from
-  the reset port to an output, where the interface has every output driven
-  from a register.

@@ -21,7 +21,10 @@ them:
    Run                Straps       Traffic
    ================== ============ =============================================
    ``workload``       ring 0, 6    every stop, tile requester and the mirror
-                                   send two hops east and west at full rate
+                                   send two hops east and west at full rate.
+                                   A source whose stop two hops away is a
+                                   bridge sends to its own stop number on the
+                                   other ring instead, across that bridge
    ``tile_stall``     ring 0, 12   random traffic, then tile2 stops draining
                                    while tile1 withdraws and changes its
                                    waiting write offers, then tile1's data
@@ -225,8 +228,10 @@ like any other, then dropped, and it sets the requester's bit in ``ERROR``.
      - ``tile_stall`` (read requests at least 85% of their rate before the
        stall)
    * - A flit with an illegal destination is accepted, never delivered, and
-       sets its requester's ``ERROR`` bit.
-     - ``illegal_dest``, ``random``
+       sets its requester's ``ERROR`` bit. A read of ``ERROR`` that starts in
+       or after the cycle in which the illegal flit is accepted returns its
+       bit.
+     - ``illegal_dest``, ``random`` (the cycle read from the RTL)
    * - Eject valid comes from a register and does not depend on ready. Once
        high, valid and the flit hold until the tile takes the flit.
      - every run (valid and the flit held until taken, and no eject valid
@@ -238,8 +243,10 @@ like any other, then dropped, and it sets the requester's bit in ``ERROR``.
    * - A data buffer counts 64 entries for its tokens. A tile that stops
        taking data has admitted at least 64 and at most 67 flits from a far
        stream when the tokens stop, three of them in the read stage and the
-       skid.
-     - ``far_address`` (far fill)
+       skid. Each direction's buffer has its own read stage and the two share
+       the skid, so a tile that stops taking data while both directions fill
+       has taken in 132 flits, 65 to 67 from each.
+     - ``far_address`` (far fill, one direction a tile)
 
 Every endpoint must take each ejected flit without waiting for another flit
 from the ring, because writes and read responses share the data layer and
@@ -299,6 +306,11 @@ signal is registered at both ends.
        sender.
      - every run (the mirror never holds more than 8, no grant while a side
        is down, 8 held when idle)
+   * - A side grants its first credit in the cycle after its own link-up
+       rises at the earliest. A credit that arrives in the same cycle as the
+       far side's rising link-up counts.
+     - every run (no grant before the cycle after ``bridge_link_up_out``
+       rises), the second read from the RTL
    * - Once ``bridge_link_up_in`` falls, a flit or a credit can still leave
        in the first two cycles in which it is low, and none after. The
        sender drops every credit it holds.
@@ -332,6 +344,8 @@ Port                    Width Dir    Meaning
 ``reg_rdata``           32    out    read data, valid with ``reg_ack``
 ======================= ===== ====== ============================================
 
+``reg_ack`` and ``reg_rdata`` are plain registers.
+
 .. list-table:: Register port rules
    :header-rows: 1
    :widths: 70 30
@@ -345,9 +359,12 @@ Port                    Width Dir    Meaning
      - ``registers`` (reads of QUAD_ID and STOP_ID held through 4
        acknowledges, a threshold write through 3)
    * - ``reg_ack`` is high for one cycle per request and never without a
-       request. The latency is a few cycles and differs between slices, so
-       the requester waits for ``reg_ack`` and does not count cycles.
-     - every run
+       request. It is high 2 cycles after the first cycle of ``reg_req`` for
+       slice 0 and slices 5 to 7, and 4 cycles after for slices 1 to 4. A
+       request held high through its acknowledge is taken again in the next
+       cycle and acknowledged with the same latency. The requester still
+       waits for ``reg_ack`` and does not count cycles.
+     - every run (the latencies read from the RTL)
    * - ``reg_rdata`` holds the read value in the acknowledge cycle. It is zero
        for a write and in every other cycle.
      - ``registers`` (read values), every run (zero otherwise)
@@ -547,7 +564,8 @@ takes the reset as follows (read from the RTL):
    ==== ========================================= =========================================
    Edge After ``rst_n`` falls                      After ``rst_n`` rises
    ==== ========================================= =========================================
-   3    ``reg_ack`` low, register block in reset  register block runs
+   3    ``reg_ack`` low and ``reg_rdata`` zero,   register block runs
+        register block in reset
    4    tile readies low                          tile readies high
    5    partitions and bridge in reset            partitions and bridge run
    20                                             ``bridge_link_up_out`` high
@@ -569,11 +587,12 @@ edge 20, and no own token bit leaves before edge 30, when the data tokens of
 ``u_stop0`` (eastbound lane) and ``u_stop3`` (westbound lane) must leave.
 ``reg_ack`` stays low from edge 3 after ``rst_n`` falls to edge 3 after it
 rises, and in the ``registers`` and ``quadrant_reset`` runs a read held
-across the reset is acknowledged its usual latency after edge 4. A flit on
-the ring inputs at any edge from edge 5 after ``rst_n`` falls to edge 4
-after it rises is never delivered, and every flit that arrives or is taken
-from a tile later must be. At the start-up reset the checks begin in the sixth cycle that
-``rst_n`` is low, because the outputs of a netlist are unknown before that.
+across the reset is acknowledged as a request whose first cycle is the cycle
+after edge 3. A flit on the ring inputs at any edge from edge 5 after
+``rst_n`` falls to edge 4 after it rises is never delivered, and every flit
+that arrives or is taken from a tile later must be. At the start-up reset
+the checks begin in the sixth cycle that ``rst_n`` is low, because the
+outputs of a netlist are unknown before that.
 
 .. list-table:: Ports in reset and in the first cycle after it
    :header-rows: 1

@@ -114,7 +114,9 @@ with these state elements: occupancy, a 25-cycle history of issued tokens
   bridge's data egress and 8 for its address egress).
 * Address trackers pace their tokens. When more than two promises are open
   and a promise has lapsed unused within the last 25 cycles, at most one token
-  is issued in any three cycles. Tokens that are being used are not paced.
+  is issued in any three cycles. Open promises are counted at the start of
+  the cycle, before its release and lapse, and a lapse counts for pacing from
+  the next cycle, for 25 cycles. Tokens that are being used are not paced.
   Data trackers are never paced.
 * After reset each tracker issues no token for 25 cycles and counts arrivals
   into occupancy, because tokens issued before the reset may still be in use.
@@ -165,9 +167,13 @@ changes under the counter.
 
 * When the counter exceeds the threshold, the stop raises its head's target
   bit in the lane's reservation vector, which travels with the flits and is
-  dropped by the target. A stop that sees bit ``t`` set in its incoming
-  reservation vector passes tokens of ``t`` on, and so does not inject toward
-  ``t``, subject to its pass budget.
+  dropped by the target. A flit that an empty requester accepts in cycle
+  ``c`` (valid and ready both high) raises that bit in the stop's outgoing
+  reservation vector in cycle ``c + threshold + 4`` unless it has injected by
+  then. On the data layer this holds when the other queue of its direction is
+  empty. A stop that sees bit ``t`` set in its incoming reservation vector
+  passes tokens of ``t`` on, and so does not inject toward ``t``, subject to
+  its pass budget.
 * When, in addition, the flag is set, the stop is also *slot-starving*. It
   raises its own bit in the lane's slot-starvation vector, which travels
   against the flits, is registered at every stop, and is dropped 12 hops
@@ -241,8 +247,14 @@ protocol deadlock rests on that.
 The credit tracker counts the 64 buffer entries only. Flits that have left a
 buffer but not the stop sit in the macros' read stage (one) and the skid
 register (two), so a tile that stops taking data while a far stream fills its
-buffer has taken in 67 flits when the tokens stop. The testbench checks that
-bound in the ``far_address`` run.
+buffer has taken in 67 flits when the tokens stop. Each direction's buffer
+has its own read stage and the two share the skid, so a tile that stops
+taking data while both directions fill has taken in 132 flits, 65 to 67 from
+each. The testbench checks the bound for one direction in the
+``far_address`` run.
+
+An address buffer has no read stage, so a tile that stops taking address
+flits has taken in 10 from one direction, and 18 when both fill.
 
 Bridge
 ------
@@ -281,6 +293,9 @@ eastbound, 3 address westbound). Each side drives ``bridge_link_up_out``.
   goes down it forgets its outstanding grants; when both are up again it grants
   its free entries afresh. Flits and credits in flight across a reset are
   lost, never doubled.
+* A side grants its first credit in the cycle after its own link-up rises at
+  the earliest. A credit that arrives in the same cycle as the far side's
+  rising link-up counts.
 
 Registers
 ---------

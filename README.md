@@ -166,9 +166,6 @@ uncertainty.
   figure (38.35 GB/s) misses by start-up empty slots at the bridge.
 - The quadrant's mutation score (24 of 30) misses the bar of 26; the six
   survivors change nothing that a legal input reaches.
-- `reg_ack` is the acknowledge register gated by `rst_n`, a path from the
-  reset port to an output, where the interface has every output driven
-  from a register (found by reading the register block).
 - `make signoff` from a clean clone of 268246b (rs-24, qt-17): the
   partition is signed off again (rs-24), and the top repeats qt-16 through
   its detailed routing, so qt-16's synthesis by hand matches a clean one.
