@@ -270,3 +270,52 @@ cases held, and each was fixed in the specification.
      - Stops 2, 8, 14 and 20 on either ring are illegal destinations at the
        tile port. Memory and I/O stops apply the same check.
      - ``illegal_dest``
+
+Review after layout
+-------------------
+
+The bridge was reviewed again against the interface's tile port rule on a
+stalled tile, once the quadrant had been laid out. The finding is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The mirror sends data at 0.6 flits a cycle to tile2, tile3 and tile0
+       at random, and tile2 then holds its eject ready low. Its flits wait
+       at the head of the eastbound ingress queue for a token that never
+       comes, the queue fills, its credits stop, and crossing flits to
+       tile3 fall from 0.207 to 0.000 a cycle. A mirror built as this
+       quadrant also stops the flits to tile0 (0.186 to 0.000), because
+       its egress head without a credit holds back the flits for the other
+       ingress queue. A stop of the next quadrant that issues no data
+       tokens does the same to tile3 (0.304 to 0.000). O4 took the egress
+       side for delay only.
+     - serious
+     - Open. Credits on the link name a queue and not a destination, so
+       any ingress queue that keeps taking the stalled destination's flits
+       fills, whatever its order of injection. The change needs three
+       parts: release reports by destination on the link, so that the
+       sender holds a destination to a share of the far queue; an ingress
+       queue that injects in any order across destinations and in order
+       within one; and egress queues that let a flit pass one that waits,
+       by linked entries in the 128-flit memories. A destination stream at
+       the full crossing rate needs the credit loop of about 7 cycles to
+       itself, so one stalled destination and one other at full rate need
+       about 16 entries a queue, twice the ingress flops of today. Even
+       then the mirror's bridge admits crossing flits against its own
+       token, not the final destination's, so its egress queue fills with
+       the stalled destination's flits at the rate its sources send them
+       (128 flits in about 640 cycles at 0.2 a cycle), and every crossing
+       flit then waits at its source. Holding back only the stalled
+       destination's traffic for a stall of any length needs admission by
+       the final destination before a flit enters the bridge, which the
+       ring's token vectors (one bit per stop of the same ring) do not
+       carry, and so a change of every stop's ring ports.
+     - ``ingress_stall`` (``make bench-stall``, fails in all three cases)

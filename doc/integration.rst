@@ -316,8 +316,8 @@ limits stand on the latest layout, qt-16 (the top on rs-23's partition):
 * Its sign-off (runs/README.rst, qt-16) reads setup -86.5 ps at SS, first
   on the ``strap_*`` inputs into the ``position_id`` registers, then on the
   tile inputs (-61.3 ps), and hold -0.4 ps at FF on one strap input. Flat
-  timing across both levels reads setup -57.7 ps at SS and hold -8.8 ps at
-  FF.
+  timing across both levels reads setup -57.7 ps at SS, and hold -3.0 ps at
+  SS and -8.8 ps at FF.
 * The tile input budget of 375 ps counts from the quadrant's own registers,
   whose clock path shares only the root with a partition's. A chip that
   drives the tile ports should allow for the 5% derate on those unshared
@@ -330,6 +330,15 @@ limits stand on the latest layout, qt-16 (the top on rs-23's partition):
 * The workload's lowest address rate is 0.431 flit a cycle against 1.0,
   because tokens that meet a full slot hold an address-buffer entry until
   they lapse. Its lowest data rate is 38.35 GB/s against 38.4.
+* A destination that stops taking data, or issues no tokens, stops every
+  crossing flit behind it in the bridge's ingress queue of its direction,
+  and with a mirror built as this quadrant also the flits for the other
+  direction. The ``ingress_stall`` runs (``make bench-stall``) show crossing
+  flits to tile3 falling from 0.207 to 0.000 a cycle while tile2 is
+  stalled. Mending it needs flow control by destination on the bridge link,
+  and the bridge can then still hold only as many of the stalled
+  destination's flits as its egress queue takes (Majorca-RS design review,
+  Review after layout).
 * Timing, power and IR drop through the register-file macros are estimates,
   since their models are typical-only.
 * The quadrant's mutation score is 24 of 30 against 85%. The six survivors

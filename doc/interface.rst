@@ -239,7 +239,9 @@ like any other, then dropped, and it sets the requester's bit in ``ERROR``.
    * - The tile may hold eject ready low for as long as it needs. Traffic
        to other destinations keeps its rate meanwhile, and the stalled tile
        takes nothing.
-     - ``tile_stall`` (at least 85% of the rate before the stall)
+     - ``tile_stall`` (at least 85% of the rate before the stall);
+       ``ingress_stall`` for traffic across the bridge, which fails (see
+       the integration notes, Known limits)
    * - A data buffer counts 64 entries for its tokens. A tile that stops
        taking data has admitted at least 64 and at most 67 flits from a far
        stream when the tokens stop, three of them in the read stage and the
