@@ -66,16 +66,27 @@ H-tree laid on the south-channel leg like a partition's. At the tree stage
 (estimate) its tap spread is 11.3 ps at SS and 7.7 ps at FF, within 15 ps
 at both corners with the bridge's registers about 10 ps after the
 partitions' (a trial on qt-15 met both only with them 32 ps after), and
-its global routing has no overflow; it has not been routed in detail (runs/README.rst, rs-25 and
-qt-18). The RTL
-is frozen (commit 1319810, see the specification's Die outline at RTL
-freeze); four changes have been made since, each with its reason from a
-report: the register block reads only the stops' field bits, the
-starvation monitor's pass counter selects a precomputed increment, the
-hop-distance lookup of ring arrivals is an AND-OR over the decoded source
-(commit 48e173d), and the top's scan wiring runs each chain through two
-partition chains (commit cce9ecd, from the equivalence report). The figures
-below name their run and commit. Timing is at SS with 5% OCV and 25 ps of
+its global routing has no overflow; it has not been routed in detail
+(runs/README.rst, rs-25 and qt-18). The next layout carries three mends
+to the sign-off of qt-16: the register port's `reg_ack` and `reg_rdata`
+are plain registers cleared at edge 3 of a reset (7783918), `scan_en` is
+timed in the shift mode at both levels, and the quadrant SDCs derate the
+partitions' register files by 10% for the flat check (5904613). Its
+`make signoff` from a clean clone of 6667d33 (rs-26, qt-19) was under way
+at the last commit: the partition routed as rs-25 did, and its ECO rounds
+and the top's tree and routing had not ended (runs/README.rst, rs-26 and
+qt-19). A stalled destination behind the bridge stops the crossing
+traffic to other destinations, against the interface's tile port rule;
+it is not mended (see Open items). The RTL is frozen (commit 1319810, see
+the specification's Die outline at RTL freeze); five changes have been
+made since, each with its reason from a report: the register block reads
+only the stops' field bits, the starvation monitor's pass counter selects
+a precomputed increment, the hop-distance lookup of ring arrivals is an
+AND-OR over the decoded source (commit 48e173d), the top's scan wiring
+runs each chain through two partition chains (commit cce9ecd, from the
+equivalence report), and the register port's outputs are plain registers
+(7783918, from a bench case). The figures below name their run and
+commit, and are those of commit 6667d33's build or earlier. Timing is at SS with 5% OCV and 25 ps of
 uncertainty.
 
 | Target | Specification | Measured | Run, commit |
@@ -90,7 +101,7 @@ uncertainty.
 | Setup and hold, `quadrant`, routed | 0 | sign-off after the top's timing ECO: setup -86.5 ps at SS (163 endpoints, 3.16 ns; strap inputs through hold buffers, then tile inputs -61.3 ps), hold -0.4 ps at FF (one strap input); before the ECO -150.3 ps and -79.6 ps (OpenSTA on the flow's extraction; qt-14: -234.9 ps) | qt-16, e0ac398 |
 | Setup and hold, `quadrant`, tree stage | 0 | estimated from the placement: setup -18.1 ps at SS, hold -43.4 ps at FF (qt-14: -34.4, -50.0) | qt-16, e0ac398 |
 | Routing, `quadrant` | no overflow, no DRC marker | global route 0 overflow (919,875 um); detailed route 0 violations after 8 passes in 85 min at 10 threads; ECO routing clean on its third fresh-session run after `DRT-1231` at two bridge pins; sign-off DRC passes | qt-16, e0ac398 |
-| Flat timing, both levels, extracted | 0 | setup -57.7 ps at SS (TNS -1.49 ns, `strap_base[0]` into `position_id[10]`), hold -3.0 ps at SS and -8.8 ps at FF (own check fails; qt-11: -94.8 and -36.7 ps) | qt-16 with rs-23 |
+| Flat timing, both levels, extracted | 0 | setup -57.7 ps at SS (TNS -1.49 ns, `strap_base[0]` into `position_id[10]`), hold -3.0 ps at SS and -8.8 ps at FF, setup +146.8 ps at FF (own check fails at both corners; since f85f7cb it judges setup and hold at each corner, and it has not been run again since no routed database exists on this machine; qt-11: -94.8 and -36.7 ps) | qt-16 with rs-23 |
 | IR drop, `quadrant` | at most 1.5% at the top | sign-off passes: VDD 1.357% (9.5 mV at a bridge egress macro), VSS 1.290% (9.0 mV), with a VDD and a VSS M7 riser by each partition edge (estimate: the register files' models are typical-only); qt-14 VSS 1.757%, qt-11 VDD 2.98% and VSS 5.02% | qt-16, e0ac398 (`signoff run --only power,ir,levels`) |
 | Power, `quadrant` at the workload | none set | 570.6 mW at TT, each partition counted with its own run's 111.2 mW (estimate, as above) | qt-16, e0ac398 |
 | Cells, `ring_stop` synthesis | about 26,000 (`INJECT_DEPTH` 2 to 4) | 27,631 at `INJECT_DEPTH` 2 | rs-18, 48e173d |
@@ -107,7 +118,7 @@ uncertainty.
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle; 38.38 GB/s counted at the RTL's outgoing registers, empty slots only at start-up) | bench workload, 242f417; runs/throughput.rst |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model's copy of the run: 0.441; best model change tried 0.932, which needs a protocol change) | bench workload, 242f417; runs/throughput.rst |
 | Bridge latency, empty queues | at most 8 cycles | 4 | bench workload, 242f417 |
-| Testbench | every run passes | 12 of 12 pass, the starvation run with the pass-budget checks; gate-level 24 of 24 at both levels | 0f7b44a; qt-11 |
+| Testbench | every run passes | the sign-off bench's 12 of 12 pass, the registers run with reads that run into a reset (7783918); the three `ingress_stall` runs outside it fail (`make bench-stall`: crossing flits to tile3 fall from 0.207 to 0.000 a cycle while tile2 is stalled); gate-level 24 of 24 at both levels on qt-11's netlists, which predate the register port's change | 7783918; qt-11 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | 0f7b44a |
 | Mutants | 85% of 30, 70% of 20 in control | ring_stop 26 of 30 (passes) and 18 of 20; quadrant 24 of 30 and 17 of 20 (the six survivors need strap values that no placement gives, or an overflow that the credits prevent) | rs-21's sign-off; `--only mutants` on qt-11's draw at c42c9f7 |
 | Protocol models | no counterexample | three models pass `make model` | 5e2e8f7 |
@@ -166,6 +177,29 @@ uncertainty.
   figure (38.35 GB/s) misses by start-up empty slots at the bridge.
 - The quadrant's mutation score (24 of 30) misses the bar of 26; the six
   survivors change nothing that a legal input reaches.
+- A destination that stops taking data, or issues no tokens, stops every
+  crossing flit to other destinations behind it in the bridge's ingress
+  queue, and with a mirror built as this quadrant also those of the other
+  direction (`make bench-stall`: three runs, all failing; tile3 0.207 to
+  0.000 a cycle). It is not mended: link credits name a queue and not a
+  destination, so the mend needs flow control by destination on the link,
+  out-of-order injection at the ingress and linked egress entries, and
+  even then the mirror's bridge admits crossing flits against its own
+  token, so its 128-flit egress queue fills with the stalled destination's
+  flits (Majorca-RS design review, A1). The three runs stand outside the
+  sign-off bench, which takes twelve runs, since a failing
+  `[[extra_bench]]` run stops the coverage and mutant checks.
+- The bench's model of the outside stops releases a promise before it
+  counts open promises and at an age of 2k cycles, where the RTL's tracker
+  counts first and releases at 2k + 1 (found by a probe for the documents);
+  whether a run depends on it was not checked.
+- The shift-mode `scan_en` check and the flat check's hold judgement at SS
+  were seen to fail on a placed partition only; no routed database exists
+  on this machine, so neither has been run on a routed layout, and the
+  top's sign-off, which reads the partitions' views, does not time
+  `scan_en` into the partitions (the flat check does).
+- Gate-level runs were last made on qt-11's netlists; the registers run's
+  new reset case will fail on any netlist synthesized before 7783918.
 - `make signoff` from a clean clone of 268246b (rs-24, qt-17): the
   partition is signed off again (rs-24), and the top repeats qt-16 through
   its detailed routing, so qt-16's synthesis by hand matches a clean one.
@@ -230,7 +264,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and
 mutant checks at both levels and the reference-model tests, and beside them
 `ring_stop` through placement with its abstract, early sign-off at both
 levels and the floorplan check, and ends with a line of passed and failed
-steps. `make ci` on a clean clone of commit 271d47d,
+steps. It also checks the SDCs' derates. `make ci` on a clean clone of commit 271d47d,
 with an empty HOME and 4 and 2 threads (`CI_CORES`, `CI_FLOW_CORES`)
 beside the top's detailed routing on 10, passed all nine steps in 16.1
 minutes; the quadrant's mutant step took 13.2 of them. `.ci/run` on a
@@ -238,13 +272,10 @@ clean clone of 4928a9e with the default thread counts took 15.4 minutes.
 `.ci/run` on a clean clone of a2f3b99, with an empty HOME, passed all nine
 steps in 31.2 minutes beside the top's ECO routing on 14 threads, on the
 slower machine of rs-24 (a978ffc: 30.9 minutes beside `make signoff`).
-`make ci` on a clean clone of 0c669a5 with an empty HOME, run without
-`.ci/run`'s package step, passed 8 of 9 steps in 33.0 minutes beside the
-partition's ECO routing on 8 threads; its model-test step failed only
-because pytest, which `.ci/run` installs, was missing, and the same 29
-tests passed once it was installed. The commits after 0c669a5 change the
-records, the README and the held-net ECO routing scripts, which CI does not
-run.
+`make ci` on a clean clone of 1547eb8 with an empty HOME, pytest
+installed as `.ci/run` does and 6 and 2 threads, passed all ten steps in
+34.5 minutes beside the partition's detailed routing on 8 threads. The
+commits after 1547eb8 change the records and the README only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
@@ -261,7 +292,8 @@ SIGNOFF PASS. It takes several hours and runs outside CI.
 | `make ring_stop-eco2`, `ring_stop-eco3` | a second round of the same on its own extraction, then threshold swaps alone, which need no routing |
 | `make quadrant-place` | the top through detailed placement with the partition abstract |
 | `make quadrant-cts`, `quadrant-route`, `quadrant-final` | the top's H-tree and clock tree, routing and GDS |
-| `make checks` | own checks on the routed databases: hold-buffer share, utilization, channels, Vt mix, clock tree, flat timing |
+| `make checks` | own checks on the routed databases: hold-buffer share, utilization, channels, Vt mix, clock tree, flat timing (setup and hold at SS and FF), `scan_en` timed to every SE pin in the shift mode (both levels, flat at the top), and the SDCs' derates on the typical-only register files |
+| `make bench-stall` | the three `ingress_stall` bench runs (a destination stalled behind the bridge), which stand outside the sign-off bench; all three fail today |
 | `make scan-shift`, `make reset-xprop`, `make scan-in-xprop` | scan flush of every chain, the four-state reset simulation (Icarus), and the four-state check that unknown partition scan inputs change no state in functional mode |
 | `make quadrant-eco` | the top's timing ECO on the routed database, in the same steps as the partition's, with the clock nets of slow edge split and the strap inputs' hold buffers sized again; `make quadrant-eco2` is a second round outside `make signoff` |
 | `make port-slack` | the flat slack table of the partition port budgets (doc/port_budgets.rst), one corner a session |
