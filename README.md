@@ -74,8 +74,10 @@ timed in the shift mode at both levels, and the quadrant SDCs derate the
 partitions' register files by 10% for the flat check (5904613). Its
 `make signoff` from a clean clone of 6667d33 (rs-26, qt-19) was under way
 at the last commit: the partition routed as rs-25 did, and its ECO rounds
-and the top's tree and routing had not ended (runs/README.rst, rs-26 and
-qt-19). A stalled destination behind the bridge stops the crossing
+and the top's detailed routing had not ended. qt-19's tree stage
+(estimate) reads a tap spread of 14.4 ps at SS and 9.3 ps at FF, setup
++3.2 ps and hold -64.7 ps on `position_id[24]` after its repair, and its
+global routing has no overflow (runs/README.rst, rs-26 and qt-19). A stalled destination behind the bridge stops the crossing
 traffic to other destinations, against the interface's tile port rule;
 it is not mended (see Open items). The RTL is frozen (commit 1319810, see
 the specification's Die outline at RTL freeze); five changes have been
