@@ -98,6 +98,12 @@ QUADRANT_ECO_REPEATER_LENGTH ?= 60
 QUADRANT_ECO_HOLD_MARGIN ?= 8
 QUADRANT_ECO_CLOCK_SLEW ?= 75
 QUADRANT_ECO_HOLD_PORTS ?= strap_*
+# Endpoints that the hold repair leaves (RSZ-0064 on the strap inputs, whose
+# nets also feed the adder with little setup to spare) get delay cells on
+# their own pins (eco_hold_pins.tcl). On qt-19's tree-stage database, with
+# placement estimates, 17 cells on 10 endpoints took hold from -64.7 to
+# +0.4 ps and left setup at +3.2 ps.
+QUADRANT_ECO_HOLD_PIN_CELL ?= BUFx2_ASAP7_75t_R
 # The round's detailed routing runs when nothing else does (the partition's
 # branch has ended), so it takes more threads than the layout's.
 QUADRANT_ECO_DRT_THREADS ?= 14
@@ -127,7 +133,7 @@ $(QUADRANT_ORFS) FLOW_VARIANT=eco ECO_CLOCK_FLAVOUR=$(QUADRANT_ECO_CLOCK_FLAVOUR
 $(QUADRANT_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 $(QUADRANT_ORFS) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(QUADRANT_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(QUADRANT_ECO_HOLD_MARGIN) \
 		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) ECO_CLOCK_SLEW=$(QUADRANT_ECO_CLOCK_SLEW) \
-		ECO_REMOVE_HOLD_FROM='$(QUADRANT_ECO_HOLD_PORTS)' RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+		ECO_REMOVE_HOLD_FROM='$(QUADRANT_ECO_HOLD_PORTS)' ECO_HOLD_PIN_CELL=$(QUADRANT_ECO_HOLD_PIN_CELL) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
 $(call ECO_ROUTE_RUNS,$(QUADRANT_ECO_RESULTS),$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_ECO_DRT_THREADS) FLOW_VARIANT=eco)
 $(QUADRANT_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
@@ -165,7 +171,7 @@ $(QUADRANT_ORFS) FLOW_VARIANT=eco2 ECO_CLOCK_FLAVOUR=$(QUADRANT_ECO_CLOCK_FLAVOU
 $(QUADRANT_ORFS) FLOW_VARIANT=eco2 RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply run
 $(QUADRANT_ORFS) FLOW_VARIANT=eco2 ECO_SETUP_MARGIN=$(QUADRANT_ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(QUADRANT_ECO2_HOLD_MARGIN) \
 		ECO_REPEATER_LENGTH=$(QUADRANT_ECO_REPEATER_LENGTH) ECO_CLOCK_SLEW=$(QUADRANT_ECO2_CLOCK_SLEW) \
-		ECO_REMOVE_HOLD_FROM='$(QUADRANT_ECO2_HOLD_PORTS)' RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
+		ECO_REMOVE_HOLD_FROM='$(QUADRANT_ECO2_HOLD_PORTS)' ECO_HOLD_PIN_CELL=$(QUADRANT_ECO_HOLD_PIN_CELL) RUN_SCRIPT=$(QUADRANT_HOME)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair run
 $(call ECO_ROUTE_RUNS,$(QUADRANT_ECO2_RESULTS),$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_ECO_DRT_THREADS) FLOW_VARIANT=eco2)
 $(QUADRANT_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
 klayout -zz -rd gds=$(QUADRANT_ECO2_RESULTS)/6_final.gds \

@@ -33,7 +33,9 @@ rm -f "$logs"/branch_*.done "$logs"/branch_*.failed
 # has no stamp. The partition's stages leave out the files that only the
 # top reads, so a change of the top's flow or constraints keeps them, and the
 # layout stages leave out the benches, models, checks and sign-off
-# configurations, which only the sign-off stages read.
+# configurations, which only the sign-off stages read. The stages ahead of
+# the ECO rounds also leave out the ECO scripts (flow/scripts/eco*), which
+# only the rounds read.
 # BUILD_KEEP=0 runs every stage regardless.
 content() {
     git ls-files -z -- . ':!runs' ':!doc' ':!README.md' ':!scripts/build.sh' "$@" |
@@ -43,8 +45,11 @@ top_only=(':!flow/quadrant' ':!flow/quadrant.mk' ':!constraints/quadrant_*' ':!s
 checks_only=(':!tb' ':!tests' ':!model' ':!signoff' ':!.ci' ':!scripts/checks' ':!scripts/ci.sh'
     ':!scripts/signoff.sh' ':!scripts/bench_stall.sh' ':!scripts/scan_shift.sh' ':!scripts/scan_in_xprop.sh'
     ':!scripts/reset_xprop.sh' ':!flow/checks.mk' ':!flow/sim.mk')
+eco_only=(':!flow/scripts/eco*')
+top_layout_sources=$(content "${checks_only[@]}" "${eco_only[@]}")
 top_sources=$(content "${checks_only[@]}")
 top_signoff_sources=$(content)
+partition_layout_sources=$(content "${top_only[@]}" "${checks_only[@]}" "${eco_only[@]}")
 partition_sources=$(content "${top_only[@]}" "${checks_only[@]}")
 partition_signoff_sources=$(content "${top_only[@]}")
 sources=$top_sources
@@ -90,10 +95,11 @@ await() {
 }
 
 partition() {
-    local sources=$partition_sources
+    local sources=$partition_layout_sources
     stage ring_stop_route make ring_stop-final &&
     stage ring_stop_views_routed make ring_stop-views-routed &&
     touch "$logs/branch_routed_views.done" &&
+    sources=$partition_sources &&
     stage ring_stop_eco make ring_stop-eco3 &&
     stage ring_stop_views make ring_stop-abstract &&
     touch "$logs/branch_final_views.done" &&
@@ -102,17 +108,18 @@ partition() {
 }
 
 top() {
+    local sources=$top_layout_sources
     stage quadrant_place make quadrant-place QUADRANT_VIEWS="$PWD/build/ring_stop/views_placed" &&
     await branch_routed_views &&
     stage quadrant_layout make quadrant-layout QUADRANT_VIEWS="$PWD/build/ring_stop/views_routed" &&
     await branch_final_views &&
+    sources=$top_sources &&
     stage quadrant_eco make quadrant-eco-only QUADRANT_VIEWS="$PWD/build/ring_stop/views"
 }
 
-sources=$partition_sources
+sources=$partition_layout_sources
 stage ring_stop_place make ring_stop-place &&
 stage ring_stop_views_placed make ring_stop-views-placed || exit 1
-sources=$top_sources
 
 ( partition || { touch "$logs/branch_routed_views.failed" "$logs/branch_final_views.failed"; exit 1; } ) &
 partition_job=$!

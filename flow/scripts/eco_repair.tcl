@@ -154,6 +154,20 @@ if {$setup_margin ne ""} {
 if {$hold_margin ne ""} {
     repair_timing -hold -hold_margin $hold_margin -verbose
 }
+# Delay cells in front of the endpoints that the hold repair left under its
+# margin, each on its own pin (eco_hold_pins.tcl gives the reason):
+#   ECO_HOLD_PIN_CELL        the cell, or empty to skip (default empty)
+#   ECO_HOLD_PIN_SETUP_COST  its delay in ps at SS, which an endpoint's setup
+#                            slack must spare over the setup margin (default 40)
+#   ECO_HOLD_PIN_PASSES      cells an endpoint may get at most (default 6)
+#   ECO_HOLD_PIN_LIMIT       endpoints a pass at most, the worst first (default 200)
+set hold_pin_cell [env_or ECO_HOLD_PIN_CELL ""]
+if {$hold_margin ne "" && $hold_pin_cell ne ""} {
+    source [file join [file dirname [info script]] eco_hold_pins.tcl]
+    eco_hold_pin_buffers $hold_pin_cell $hold_margin [expr {$setup_margin eq "" ? 0 : $setup_margin}] \
+        [env_or ECO_HOLD_PIN_SETUP_COST 40] [env_or ECO_HOLD_PIN_PASSES 6] [env_or ECO_HOLD_PIN_LIMIT 200]
+    figures "after the delay cells on hold endpoints"
+}
 
 # Cells that are new or resized; the rest stay where they are while the new
 # ones are legalized
