@@ -324,9 +324,8 @@ limits stand on the latest layout, qt-16 (the top on rs-23's partition):
   paths, about 35 ps at SS, until the partitions' budget carries it.
 * The extracted clock taps lie within 6.8 ps at FF but spread 34.1 ps at
   SS, and the latest register arrives at 627.6 ps against 595 ps at SS.
-* The top's static IR drop read VSS 1.757% against its 1.5% share on qt-14;
-  qt-16's grid adds risers at each partition edge for it, so the bump plan
-  is not final.
+* The top's static IR drop on qt-16 (VDD 1.357%, VSS 1.290%) leaves little
+  margin to its 1.5% share, so the bump plan is not final.
 * The workload's lowest address rate is 0.431 flit a cycle against 1.0,
   because tokens that meet a full slot hold an address-buffer entry until
   they lapse. Its lowest data rate is 38.35 GB/s against 38.4.

@@ -22,11 +22,11 @@ ring_stop,cell_area_um2,5603.11
 ring_stop,core_area_um2,14896.7
 ring_stop,die_area_um2,15431.1
 ring_stop,excepted_endpoints,8
-ring_stop,exceptions,3
+ring_stop,exceptions,2
 ring_stop,hold_slack_ns,0.005114
 ring_stop,period_ns,0.833
 ring_stop,power_mw,111.247
 ring_stop,setup_slack_ns,0.003853
 ring_stop,synth_cells,27621
-ring_stop,timed_endpoints,40274
+ring_stop,timed_endpoints,48870
 ring_stop,wire_length_um,463193
