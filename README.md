@@ -129,9 +129,11 @@ otherwise.
   details (a lapsing promise's entry is freed a cycle late, and pacing
   counts promises a cycle or two early). With both mended, every run still
   passes, the address figure reads 0.48, and one quadrant mutant (bit 2 of
-  the bridge's westbound address egress count in its empty test) survives,
-  so the change waits for a sequence that catches it (runs/README.rst, The
-  bench's outside stops against the RTL's tracker).
+  the bridge's westbound address egress count in its empty test) survives
+  even with a sequence that queues that egress past four entries, so the
+  change waits for a bench check of the credit direction each crossing
+  flit leaves on (runs/README.rst, The bench's outside stops against the
+  RTL's tracker).
 - The quadrant's mutation score (24 of 30) misses the bar of 26; the six
   survivors change nothing that a legal input reaches.
 - A destination that stops taking data, or issues no tokens, stops every
