@@ -73,12 +73,27 @@ quadrant-layout:
 	cat $(QUADRANT_REPORTS)/4_quadrant_clock.rpt
 	$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_GRT_THREADS) do-5_1_grt
 	$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_DRT_THREADS) do-5_2_route
-	$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_GRT_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_GRT_THREADS) do-finish do-gds
-	klayout -zz -rd gds=$(QUADRANT_RESULTS)/6_final.gds \
-		-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
-		-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
+	$(QUADRANT_AFTER_ROUTE)
+
+# The top's detailed routing goes on from its last saved iteration after a
+# stop (flow/quadrant/route_snapshots.tcl, route_resume.tcl), and the top is
+# then finished as quadrant-layout does.
+.PHONY: quadrant-route-resume
+quadrant-route-resume:
+	rm -f $(QUADRANT_RESULTS)/5_2_route.odb
+	$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_DRT_THREADS) run \
+		RUN_SCRIPT=$(QUADRANT_HOME)/flow/quadrant/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	test -f $(QUADRANT_RESULTS)/5_2_route.odb
+	$(QUADRANT_AFTER_ROUTE)
+
+define QUADRANT_AFTER_ROUTE
+$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_GRT_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(QUADRANT_ORFS) NUM_CORES=$(QUADRANT_GRT_THREADS) do-finish do-gds
+klayout -zz -rd gds=$(QUADRANT_RESULTS)/6_final.gds \
+	-rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	-rd image=$(QUADRANT_BUILD)/quadrant_final.png -rd width=2400 -rd height=420 -rd metals=$(QUADRANT_PICTURE_METALS) \
+	-r $(QUADRANT_HOME)/flow/ring_stop/layout_image.py
+endef
 
 # Timing ECO on the routed database, as the flow variant eco, with the
 # partition's scripts: threshold-voltage swaps, then buffers and sizing for

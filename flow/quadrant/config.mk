@@ -181,6 +181,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/grt_layers.tcl
 export QUADRANT_GRT_ADJUST_M2 ?= 0.5
 export QUADRANT_GRT_ADJUST_M3 ?= 0.4
 export POST_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/global_route_post.tcl
+# Detailed routing saves its database after each iteration, from which a
+# stopped routing goes on (route_snapshots.tcl, route_resume.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(QUADRANT_FLOW)/route_snapshots.tcl
 # The flow's repair after global routing runs before those guides exist and
 # times the H-tree's legs and taps with no wire: in qt-10 it read -112.7 ps
 # at the partitions' inputs, where every net estimated from the placement

@@ -1,0 +1,44 @@
+# Goes on with a stopped detailed routing from its last snapshot
+#
+# Run through the flow's `run` target, in the environment of the run whose
+# routing stopped (make quadrant-route-resume). It loads the newest
+# drt_iter<n>.odb that route_snapshots.tcl wrote for the present global
+# route, and then runs the flow's own detailed routing step on it, which
+# writes 5_2_route.odb as a routing from the global route would. The router
+# finds every net of the snapshot already wired: its first three iterations
+# route only unwired nets, and the later ones repair the markers.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set snapshot_dir $::env(RESULTS_DIR)/5_2_route_snapshots
+if {![file exists $snapshot_dir/source.md5]} {
+    utl::error FLW 942 "route resume: no snapshots in $snapshot_dir"
+}
+set channel [open $snapshot_dir/source.md5]
+set recorded [string trim [read $channel]]
+close $channel
+set current [lindex [exec md5sum $::env(RESULTS_DIR)/5_1_grt.odb] 0]
+if {$recorded ne $current} {
+    utl::error FLW 943 "route resume: the snapshots are of another global route ($recorded, now $current)"
+}
+
+set newest {}
+set newest_time 0
+foreach snapshot [glob -nocomplain $snapshot_dir/run*/drt_iter*.odb] {
+    set time [file mtime $snapshot]
+    if {$newest eq {} || $time > $newest_time} {
+        set newest $snapshot
+        set newest_time $time
+    }
+}
+if {$newest eq {}} {
+    utl::error FLW 944 "route resume: $snapshot_dir holds no drt_iter<n>.odb"
+}
+puts "route resume: from $newest"
+set ::env(QUADRANT_ROUTE_SNAPSHOT) $newest
+
+# load_design reads its file from the results folder, and the step's own
+# load_design then finds the design loaded
+set relative [string range $newest [expr {[string length $::env(RESULTS_DIR)] + 1}] end]
+load_design $relative 5_1_grt.sdc
+source $::env(SCRIPTS_DIR)/detail_route.tcl
