@@ -267,10 +267,10 @@ pitch, so each rail has a bump every 50 um along rows and columns: 75 VDD
 and 75 VSS bumps in 5 rows on this die, as the ``[power]`` table of
 ``signoff/quadrant.toml`` lists them. At the figure above that is about
 11 mA a bump on average, an estimate. With this plan and a VDD and a VSS M7
-riser by each partition edge, qt-16's static IR drop reads VDD 1.357% (9.5 mV,
+riser by each partition edge, the static IR drop reads VDD 1.357% (9.5 mV,
 at a bridge egress macro) and VSS 1.290% (9.0 mV) against the top's share of
-1.5%, an estimate for the same reason. The margin is small, so the chip's
-bump plan should keep at least this density over the quadrant.
+1.5% (qt-16), an estimate for the same reason. The margin is small, so the
+chip's bump plan should keep at least this density over the quadrant.
 
 Reset
 -----
@@ -305,8 +305,7 @@ Scan
 The quadrant has 16 scan chains on ``scan_in`` and ``scan_out``, shifted
 while ``scan_en`` is high at the 10 ns shift period. ``scan_en`` also holds
 every clock gate open, and it must be low in functional operation. The
-longest chain in qt-11's netlist holds 3,010 flops, so one load takes about
-30 us.
+longest chain holds 3,010 flops (qt-11), so one load takes about 30 us.
 
 Known limits of this release
 ----------------------------
@@ -325,8 +324,8 @@ limits stand on the latest layout, qt-16 (the top on rs-23's partition):
   paths, about 35 ps at SS, until the partitions' budget carries it.
 * The extracted clock taps lie within 6.8 ps at FF but spread 34.1 ps at
   SS, and the latest register arrives at 627.6 ps against 595 ps at SS.
-* The top's static IR drop on qt-16 (VDD 1.357%, VSS 1.290%) leaves little
-  margin to its 1.5% share, so the bump plan is not final.
+* The top's static IR drop leaves little margin to its 1.5% share (Power
+  and bumps), so the bump plan is not final.
 * The workload's lowest address rate is 0.431 flit a cycle against 1.0,
   because tokens that meet a full slot hold an address-buffer entry until
   they lapse. Its lowest data rate is 38.35 GB/s against 38.4.

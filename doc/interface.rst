@@ -67,9 +67,9 @@ them:
                       12           or change waiting offers (seeds 1 and 2)
    ================== ============ =============================================
 
-All twelve pass on the RTL at commit c42c9f7. qt-11's sign-off passed an
-earlier version of them on its netlists, without the handshake checks, the
-reset edge checks and the added sequences. Every run starts with an 8-cycle
+All twelve pass on the RTL at commit c42c9f7. An earlier version of them,
+without the handshake checks, the reset edge checks and the added sequences,
+passed on the netlists (qt-11 sign-off). Every run starts with an 8-cycle
 reset, and the testbench's per-cycle model makes some checks in all of them,
 marked *every run* below. These are the scoreboard (each flit delivered
 once, at its destination, with its payload, destination and source intact),

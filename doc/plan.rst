@@ -182,13 +182,12 @@ changes under the counter.
 * A head whose target has stopped issuing tokens (a full buffer, or a bridge
   whose link is stalled) sees no token for 25 cycles, so its flag drops and it
   only reserves. It stays exempt from other stops' starvation bits while it
-  is over its threshold; the stop pipeline model showed that a head whose flag
-  had lapsed could otherwise be overtaken without bound. Slot starvation,
-  which holds back the whole lane upstream,
-  therefore stands only while tokens come and slots do not. With a flag that
-  stayed set for the whole wait, one head waiting for a stalled bridge held
-  back every stop 12 hops upstream, and the testbench's ``cross_stall`` run
-  found it.
+  is over its threshold, because a head whose flag has lapsed could
+  otherwise be overtaken without bound (Majorca-RS protocol models). Slot
+  starvation, which holds back the whole lane upstream, therefore stands
+  only while tokens come and slots do not. A flag that stayed set for the
+  whole wait would let one head waiting for a stalled bridge hold back every
+  stop 12 hops upstream, which the testbench's ``cross_stall`` run checks.
 * A head that has seen one token and then lost every later one to a nearer
   sender would, if it only slot-starved, hold back the stops upstream of it
   and never the sender that takes its tokens. It therefore always reserves
@@ -337,9 +336,9 @@ quadrant 16.
 Sizes
 -----
 
-The figures in this section are estimates from the widths above. The first
-synthesis replaces them, and the outline is derived again from the
-synthesized areas before RTL freeze.
+The figures in this section are estimates from the widths above. The die
+outline is derived from the synthesized areas instead (Die outline at RTL
+freeze).
 
 A ring stop's flops are counted in the table below. A data lane carries 333
 bits between stops and an address lane 93 (the field table in Lanes and hop
@@ -364,14 +363,9 @@ the data layer.
    =============================== ==================================== ==========
 
 The table is for ``INJECT_DEPTH`` of 2. Each step of the depth moves the
-count by 1,620 flops. The first synthesis at the planned depth of 3 gave
-31,248 cells and 10,006 flops, against 26,000 cells planned, so the depth was
-set to 2, the nearest setting (generic synthesis then gives 8,483 flops). The
-first
-estimate of about 7,100 scan flops (2,600 um2) counted the ring registers,
-the queues and the address buffers. The tile input registers, the data write
-registers, the skid registers and the one-hot targets add 2,619 to it. The
-first outline below was sized from that first estimate.
+count by 1,620 flops. The depth is 2 because synthesis at a depth of 3 gives
+31,248 cells and 10,006 flops against the 26,000 cells planned. At 2,
+generic synthesis gives 8,483 flops.
 
 The bridge region holds the bridge stop and the register block. The five
 macros of an egress queue hold the 320-bit flit and nothing else, so each
@@ -399,7 +393,7 @@ figure, so we expect the top nearer 24,000 cells and the quadrant nearer
 128,000. Areas below take a scan flop as SDFHx1 (0.3645 um2) and every other
 cell as 0.087 um2 (an AOI22xp33).
 
-.. table:: Area against the first outline (estimate)
+.. table:: Area at the utilization targets (estimate)
 
    =============================== =================== =====================
    Item                            Ring stop           Bridge region
@@ -411,14 +405,12 @@ cell as 0.087 um2 (an AOI22xp33).
    Other cells                     1,400 um2           960 um2
    Utilization target              54%                 52%
    Area needed                     13,600 um2          16,300 um2
-   First outline                   122 x 100 um        117 x 100 um
-   Utilization in first outline    60%                 72%
    =============================== =================== =====================
 
-The first outline (a die near 640 x 120 um) is therefore too small. A strip
-110 um tall, with ring stops of about 124 um and a bridge region of about
-150 um, holds these counts at the targets. That gives a die near 680 x 130 um,
-still about 5:1, and it leaves room for the bridge's macro row (Floorplan).
+A strip 110 um tall, with ring stops of about 124 um and a bridge region of
+about 150 um, holds these counts at the targets. That gives a die near
+680 x 130 um, still about 5:1, and it leaves room for the bridge's macro row
+(Floorplan).
 
 Pin counts
 ----------
@@ -518,46 +510,25 @@ The outline follows from the synthesized areas and the utilization targets.
 For ``ring_stop``, flow/ring_stop/size.tcl takes the standard-cell area of the
 synthesized netlist with every flop at the size of its scan twin, adds the
 eight lockup latches and the tap cells of the rows, multiplies that by the
-growth that the flow adds after synthesis (1.19: repair, clock tree and hold
-buffers, measured on rs-12, which had 4,750 um2 synthesized and 5,668 um2
-routed), adds the ten macros and divides by 54%, so that the routed
-partition lands at the target. Without the growth factor (rs-12) the
-partition routed at 60.6%. The core is 1.22 times as wide as it is tall, but never
+growth that the flow adds after synthesis (1.19 for repair, clock tree and
+hold buffers, from 4,750 um2 synthesized and 5,668 um2 routed in rs-12),
+adds the ten macros and divides by 54%, so that the routed partition lands
+at the target. Without the growth factor the partition routes at 60.6%
+(rs-12). The core is 1.22 times as wide as it is tall, but never
 narrower than the macro row (118.6 um), and is rounded to whole sites and
 pairs of rows. For the quadrant, flow/quadrant/size.tcl sizes the bridge
 region as tall as a partition at 52% of the top's own cells, macros and taps.
 The strip is then the four partitions, the bridge region, two channels
 between partitions, two at the edges and the south and north channels. Each
-partition's origin is rounded to the 1.728 um grid of the M3 to M7 tracks,
-which moves the later partitions east by up to 0.648 um each, and the die
-ends one edge channel east of the last partition. The channels between
-two partitions then come out at 7.560 um instead of 6.912 um, and every
-channel is at most 12 um. Without that last step (qt-6) the east edge
-channel was only 4.968 um wide.
+partition's origin is rounded to the nearest point of the 1.728 um grid of
+the M3 to M7 tracks, and the die ends one edge channel east of the last
+partition, so that the two edge channels are equally wide and every
+channel is at most 12 um. Without that last step the east edge channel
+would be only 4.968 um wide (qt-6). The table gives the outline that
+results (floorplan of qt-10, with the top's register block on the stops'
+field bits).
 
-.. table:: Die outline (ring_stop run rs-12, quadrant run qt-7)
-
-   ============================== ============================================= ==============
-   Item                           Derivation                                    Size
-   ============================== ============================================= ==============
-   ``ring_stop`` die              core 126.792 x 104.220 um plus 1.08 um margin 128.952 x 106.380 um
-   ``ring_stop`` area                                                           13,718 um2
-   Bridge region                  7,382 um2 cells, 2,809 um2 macros, taps, 52%  188.352 um wide
-   Edge channels, west and east   repeaters and port buffers                    6.912 um each
-   Channels between partitions    repeaters and clock buffers                   7.560 um each
-   South channel                  clock trunk and register bus                  10.368 um
-   North channel                  tile and bridge port buffers                  8.640 um
-   Quadrant width                 partitions' rounded origins, as above         733.752 um
-   Quadrant height                10.368 + 106.380 + 8.640                      125.388 um
-   Quadrant area                                                                92,004 um2
-   Aspect ratio                                                                 5.85 to 1
-   ============================== ============================================= ==============
-
-rs-12 routed at 60.6% in that outline, so the partition is sized with the
-flow's growth from rs-14 on, and the quadrant follows (floorplan of qt-10,
-with the top's register block on the stops' field bits):
-
-.. table:: Die outline from rs-14 on (ring_stop runs rs-14 to rs-18, quadrant floorplans qt-10 and qt-11)
+.. table:: Die outline (ring_stop runs rs-14 to rs-18, quadrant floorplans qt-10 and qt-11)
 
    ============================== ============================================= ==============
    Item                           Derivation                                    Size
@@ -636,9 +607,9 @@ root of the bridge tree. Padding is made of BUFx4 cells, in this order:
 #. the root waits until the registers land near the aim, less whatever the
    latest register would pass the limit by.
 
-In qt-16 that was 11 buffers ahead of 8 of the 74 clock gates, three ahead
-of the bridge tap, none behind it, three at the macro trunk and three at
-the root.
+At the tree stage this comes to 11 buffers ahead of 8 of the 74 clock
+gates, three ahead of the bridge tap, none behind it, three at the macro
+trunk and three at the root (qt-16).
 
 .. table:: Tap and register arrivals of qt-16 at the tree stage (estimated from the placement)
 

@@ -98,26 +98,26 @@ endef
 # Timing ECO on the routed database, as the flow variant eco, with the
 # partition's scripts: threshold-voltage swaps, then buffers and sizing for
 # slew, setup and hold with incremental routing. Its detailed routing runs
-# on the router's thread count: at the stage default of 4, qt-14's took
-# over an hour.
+# on the router's thread count, because at the stage default of 4 it takes
+# over an hour (qt-14).
 QUADRANT_ECO_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco
 QUADRANT_ECO_SETUP_MARGIN ?= 0
 QUADRANT_ECO_REPEATER_LENGTH ?= 60
 # Before its repair the round splits the clock nets whose loads see an edge
 # slower than QUADRANT_ECO_CLOCK_SLEW ps at the repair's corner
 # (eco_clock.tcl), and removes the hold buffers behind the strap inputs,
-# which the tree stage sized for the late clock of their registers; its hold
+# which the tree stage sized for the late clock of their registers. Its hold
 # repair then sizes them again. The hold margin covers the split clock nets,
-# which are timed without their wires until they are routed. qt-16's second
-# round measured these settings (runs/README.rst, qt-16 second ECO round).
+# which are timed without their wires until they are routed (qt-16 second
+# ECO round, runs/README.rst).
 QUADRANT_ECO_HOLD_MARGIN ?= 8
 QUADRANT_ECO_CLOCK_SLEW ?= 75
 QUADRANT_ECO_HOLD_PORTS ?= strap_*
 # Endpoints that the hold repair leaves (RSZ-0064 on the strap inputs, whose
 # nets also feed the adder with little setup to spare) get delay cells on
-# their own pins (eco_hold_pins.tcl). On qt-19's tree-stage database, with
-# placement estimates, 17 cells on 10 endpoints took hold from -64.7 to
-# +0.4 ps and left setup at +3.2 ps.
+# their own pins (eco_hold_pins.tcl). With placement estimates, 17 BUFx2
+# cells on 10 endpoints take hold from -64.7 to +0.4 ps and leave setup at
+# +3.2 ps (qt-19 tree stage).
 QUADRANT_ECO_HOLD_PIN_CELL ?= BUFx2_ASAP7_75t_R
 # The round's detailed routing runs when nothing else does (the partition's
 # branch has ended), so it takes more threads than the layout's.
@@ -158,10 +158,8 @@ klayout -zz -rd gds=$(QUADRANT_ECO_RESULTS)/6_final.gds \
 endef
 
 # A second ECO round, as the flow variant eco2, on the first round's routed
-# and filled database, with the same steps on its own extraction. It is not
-# part of `make signoff`; it serves a first round that leaves misses, and
-# it was first used on qt-16, whose first round ran before the clock split,
-# the hold-buffer removal and the clock flavour above.
+# and filled database, with the same steps on its own extraction, for a
+# first round that leaves misses. It is not part of `make signoff`.
 QUADRANT_ECO2_RESULTS = $(QUADRANT_BUILD)/results/asap7/quadrant/eco2
 QUADRANT_ECO2_SETUP_MARGIN ?= 0
 QUADRANT_ECO2_HOLD_MARGIN ?= 8

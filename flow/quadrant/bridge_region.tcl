@@ -1,9 +1,9 @@
 # Placement blockages: partitions closed, channels thinned out
 
 # A fence (dbRegion with a group) does not work here. The global placer then
-# sees only the fixed instances of the group, so it spread the bridge logic
-# over the ten macros inside the fence, and detailed placement gave up on it
-# (DPL-0017). The top's cells are free instead, and blockages keep them out
+# sees only the fixed instances of the group, so it spreads the bridge logic
+# over the ten macros inside the fence, and detailed placement gives up on
+# it (DPL-0017). The top's cells are free instead, and blockages keep them out
 # of the partitions and mostly out of the channels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,9 +2,9 @@
 
 # VDD and VSS bumps alternate on a checkerboard whose squares are half of
 # QUADRANT_BUMP_PITCH, so that each rail has a bump every pitch along rows
-# and columns. The two grids that this replaces, each square and the VSS one
-# moved by half a pitch, gave VDD three rows and VSS two on this die, and
-# VSS read 5.02% against VDD's 2.98% (qt-11).
+# and columns. Two square grids, the VSS one moved by half a pitch, give
+# VDD three rows and VSS two on this die (VSS 5.02% against VDD's 2.98%,
+# qt-11).
 # A bump feeds every M9 strap of its net under its pad, at the pad's
 # centre line and at both edges, because one point a bump reads about
 # twice the drop of the real pad on the thin M9.

@@ -71,10 +71,10 @@ export QUADRANT_MACRO_PIN_CHANNEL ?= 7.02
 
 ifneq ($(QUADRANT_BRIDGE_WIDTH),)
 RING_STOP_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(RING_STOP_LEF))
-# The floorplan rounds each partition's origin to the 1.728 um grid, which
-# moves the later ones east by up to 0.648 um each. The width follows the
-# rounded origins, so that the east edge channel is as wide as the west one
-# (qt-6 left it 4.968 um wide, and the east ports' buffers overflowed it).
+# The floorplan rounds each partition's origin to the nearest point of the
+# 1.728 um grid. The width follows the rounded origins, so that the east
+# edge channel is as wide as the west one and holds the east ports' buffers
+# (4.968 um otherwise, qt-6).
 QUADRANT_WIDTH := $(shell echo $(RING_STOP_SIZE) | awk '\
 	function grid(value) { return int(value / 1.728 + 0.5) * 1.728 } \
 	{ x = grid($(QUADRANT_EDGE_CHANNEL)); x = grid(x + $$1 + $(QUADRANT_CHANNEL)); \
@@ -101,8 +101,8 @@ export SKIP_REPORT_METRICS = 1
 
 # routing layers
 # Over the partitions only M7 is free, so the H-tree's vertical legs take it.
-# Clock nets may use M4 to M7. Held to M6 and M7 (qtop), the bridge tree's
-# upper nets overflowed the bridge region by up to 180 tracks a gcell.
+# Clock nets may use M4 to M7, because the bridge tree's upper nets overflow
+# the bridge region by up to 180 tracks a gcell when held to M6 and M7 (qtop).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -129,17 +129,17 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(RING_STOP_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(RING_STOP_FAST_LIB)
 export HOLD_SLACK_MARGIN = 5
-# qt-11 left the tree's repair at 0.0 ps of setup, estimated from the
-# placement, and read -63.9 ps once routed and extracted. The repair after
-# the tree now keeps a margin for what routing takes.
+# The repair after the tree keeps a setup margin for what routing takes
+# (0.0 ps on the placement estimate, -63.9 ps routed and extracted, qt-11).
 export SETUP_SLACK_MARGIN = 30
-# Repair aims 20% under the slew and capacitance limits: in qt-8 the routed
-# wires took 64 pins past 0.32 ns at SS that the estimates had left under it.
+# Repair aims 20% under the slew and capacitance limits, because the routed
+# wires take pins past 0.32 ns at SS that the estimates leave under it (64
+# pins, qt-8).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # Setup repair works through the worst tenth of the failing endpoints. After
 # the tree about 13,000 endpoints fail with scan_en free, most of them on
-# scan-enable pins, and a full pass was far from done after 15 minutes.
+# scan-enable pins, and a full pass runs far beyond 15 minutes.
 export TNS_END_PERCENT = 10
 export LAYER_PARASITICS_FILE = $(QUADRANT_FLOW)/layer_rc.tcl
 
@@ -184,11 +184,12 @@ export POST_GLOBAL_ROUTE_TCL = $(QUADRANT_FLOW)/global_route_post.tcl
 # Detailed routing saves its database after each iteration, from which a
 # stopped routing goes on (route_snapshots.tcl, route_resume.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(QUADRANT_FLOW)/route_snapshots.tcl
-# The flow's repair after global routing runs before those guides exist and
-# times the H-tree's legs and taps with no wire: in qt-10 it read -112.7 ps
-# at the partitions' inputs, where every net estimated from the placement
-# gives -1.9 ps, and its hold buffers answered partition clocks 119 ps too
-# early. The repair after the tree stands, and the routed ECO follows.
+# The flow's repair after global routing is skipped. It runs before those
+# guides exist and times the H-tree's legs and taps with no wire, so it sees
+# setup misses at the partitions' inputs and partition clocks too early, and
+# buffers hold for them (-112.7 ps against -1.9 ps from the placement, and
+# clocks 119 ps early, qt-10). The repair after the tree stands, and the
+# routed ECO follows.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 

@@ -24,11 +24,11 @@ if {[llength $quadrant_tap_nets] != 4} {
 }
 
 # H-tree horizontal legs
-# The clock range lets a leg drop to M4, and in qt-8 every leg did, among
-# the channel's signal wires: the west legs came out 6 ps a segment slower
-# than the east ones, and the partition taps spread 23.4 ps where the
-# estimates had them within 1 ps. The legs also skip the global router and
-# get M6 guides along the channel from tap_guides.tcl.
+# The clock range lets a leg drop to M4 among the channel's signal wires,
+# where the two halves route differently (west legs 6 ps a segment slower
+# and the partition taps 23.4 ps apart, against 1 ps estimated, qt-8). The
+# legs therefore also skip the global router and get M6 guides along the
+# channel from tap_guides.tcl.
 # A bridge branch laid on the leg (QUADRANT_BRIDGE_BRANCH leg) is a leg too.
 set ::quadrant_leg_pattern {^clk_htree_(west|east)_([0-9]+|branch)$}
 if {$::env(QUADRANT_BRIDGE_BRANCH) eq "leg"} {
@@ -45,15 +45,14 @@ if {[llength $quadrant_leg_nets] < 2 || [llength $quadrant_leg_nets] % 2} {
 }
 
 # Pin-access layers
-# qt-11 and qt-12 routed globally with no overflow at the platform's 0.25 on
-# every layer, yet the detailed router's first iteration left 32,000 to
-# 33,000 markers, most of them end-of-line, short and spacing markers on M2
-# and M3 in the densest rows of the bridge region, and needed 34 minutes for
-# it and 2 h 35 min in all (qt-11). Guides that fill M2 and M3 where the
-# cells' pins need those tracks for access make the router tear up and
-# retry there. More of M2 and M3 is held back from the global router, so
-# that it lifts the wires to M4 and up and leaves the lower layers to the
-# pins.
+# More of M2 and M3 is held back from the global router, so that it lifts
+# the wires to M4 and up and leaves the lower layers to the pins. Guides
+# that fill M2 and M3 where the cells' pins need those tracks make the
+# detailed router tear up and retry there. At the platform's 0.25 on every
+# layer the global route has no overflow, yet the first detailed iteration
+# leaves 32,000 to 33,000 markers, mostly end-of-line, short and spacing on
+# M2 and M3 in the densest rows of the bridge region (qt-11 and qt-12), and
+# routing takes 2 h 35 min (qt-11).
 set_global_routing_layer_adjustment M2 $::env(QUADRANT_GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(QUADRANT_GRT_ADJUST_M3)
 utl::info FLW 965 "global routing: M2 adjustment $::env(QUADRANT_GRT_ADJUST_M2), M3 $::env(QUADRANT_GRT_ADJUST_M3), the rest at the floorplan's"

@@ -6,10 +6,10 @@
 # unbalanced against the free registers. The H-tree is then cut in between
 # the port and that tree.
 #
-# Legs are kept on M6 and M7 by the global router's clock layer range
-# (grt_layers.tcl), which applies to every clock net that drives no register.
-# That covers the trunk and the bridge tree's upper levels, and the last leg
-# to each partition can only reach its pin on M7 over the partition.
+# The legs and the partition taps skip the global router and get their
+# guides from tap_guides.tcl after it (grt_layers.tcl): M6 along the south
+# channel, and M7 up to each partition's pin, since the router blocks M7
+# over a partition. The rest of the tree routes in the clock layer range.
 # OpenROAD has no per-net layer range, and a non-default rule sets only
 # width and spacing.
 
@@ -139,10 +139,10 @@ proc arrival_spread {pins corner} {
 # Partition latency
 # The partition's view session measures its registers' clock latency from
 # the clk pin (flow/ring_stop/abstract.tcl, ring_stop_<corner>_clock.txt):
-# min, mean and max in ps. qt-8 balanced on the view's max_clock_tree_path
-# (222.8 ps at SS), which came from a view session whose extraction never
-# reached the timer, while the partition's registers lie 228 to 296 ps
-# behind its pin: its partitions' registers landed at up to 660 ps.
+# min, mean and max in ps. The view's max_clock_tree_path is not used,
+# because a view session whose extraction never reaches the timer writes
+# too little there (222.8 ps at SS where the registers lie 228 to 296 ps
+# behind the pin, qt-8).
 proc partition_clock {file} {
   if {![file readable $file]} {
     utl::error FLW 992 "clock: no partition clock latency file $file; write the views again"
@@ -260,9 +260,9 @@ dict for {side pair} $halves {
 # bridge's own tree begins, at the centre of the tree's root buffers, as a
 # partition's tap reaches the partition's clock pin, where the partition's
 # tree begins; the stages ahead of it run as repeaters from the middle of
-# the leg to the tap. Up to qt-14 the tap stood in the south channel, and
-# the wire from it to the bridge tree's first buffer (77 um) fell behind
-# the tap: 52 ps of the bridge tap's 57.6 ps lead at the tree stage.
+# the leg to the tap, so that the 77 um wire to the bridge tree's first
+# buffer lies ahead of the tap and not behind it (52 ps of a 57.6 ps tap
+# lead at the tree stage with the tap in the south channel, qt-14).
 set bridge_x 0.0
 set bridge_y 0.0
 set bridge_roots 0
@@ -279,10 +279,10 @@ if {!$bridge_roots} {
 }
 set bridge_x [expr {$bridge_x / $bridge_roots}]
 set bridge_y [expr {$bridge_y / $bridge_roots}]
-# The tap then drives what those root buffers drove, and they go: with the
-# tap beside them they were a second buffer in series, so every bridge path
-# loses one stage (qt-14's tree stage: 7 to 9 buffers below the tap, against
-# a partition's 232 ps from its pin).
+# The tap then drives what those root buffers drove, and they are removed.
+# Beside the tap they would be a second buffer in series, so every bridge
+# path loses one stage (7 to 9 buffers below the tap against a partition's
+# 232 ps from its pin, qt-14 tree stage).
 set root_buffers {}
 foreach iterm [$bridge_root getITerms] {
   if {[$iterm isInputSignal]} {
@@ -302,9 +302,9 @@ if {$::env(QUADRANT_BRIDGE_BRANCH) eq "leg"} {
   # The branch copies a partition's on the leg: the same stages, as far
   # apart, out to the west and back, and a tap whose net climbs to the
   # bridge tree's root as a partition's tap net climbs to its pin. Match
-  # buffers in a short branch (qt-15's trial) are cell delay where a
-  # partition's branch is mostly wire, so they balanced the taps at SS and
-  # left the bridge tap 18 ps early at FF.
+  # buffers in a short branch are cell delay where a partition's branch is
+  # mostly wire, so they balance the taps at SS and leave the bridge tap
+  # early at FF (18 ps, qt-15 trial).
   set leg_step [expr {[tcl::mathop::+ {*}$leg_steps] / [llength $leg_steps]}]
   set tap_offset [expr {[tcl::mathop::+ {*}$tap_offsets] / [llength $tap_offsets]}]
   set outward [expr {$stages / 2}]
@@ -351,8 +351,8 @@ set ::quadrant_tap_pins [lmap stop $stops {get_pins [lindex $stop 1]/[lindex $st
 # Gated branches
 # The tree builder balances its gated branches against the free registers
 # only coarsely, and an early branch takes setup from every path that it
-# captures: qt-14's westbound payload gate clocked its registers at 485 ps,
-# where the partitions' registers had 554 ps. A gate whose registers lie
+# captures (a westbound payload gate's registers at 485 ps against the
+# partitions' 554 ps, qt-14). A gate whose registers lie
 # more than QUADRANT_GATE_BALANCE ps before the median of the bridge's
 # registers at SS gets clock buffers ahead of its clock pin, one for about
 # each buffer delay of the gap, and a second round corrects the count.
@@ -441,7 +441,7 @@ proc pad_clock {net prefix target measure x y {loads {}}} {
     set delay [expr {max(1.0, ($now - $before) / $add)}]
     # A first buffer that lands further from the target than none is taken
     # out again: it takes over all of the net's loads and can cost far more
-    # than the gap (qt-7's bridge pad: 47 ps over).
+    # than the gap (47 ps over at the bridge pad, qt-7).
     if {$round == 0 && $add == 1 && abs($now - $target) > abs($before - $target)} {
       set net [unbuffer $net]
       incr count -1

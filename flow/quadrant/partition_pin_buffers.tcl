@@ -5,10 +5,10 @@
 # give each output the capacitance of its own net inside the partition. Some
 # outputs carry 30 fF or more there (the westbound data flits leave the data
 # lanes far from the west edge), so a neighbour's input that such an output
-# drives across the 6.9 um channel sees up to 164 ps at SS on qt-14's tree
-# stage, estimated from the placement, against 60. Buffering the net from
-# its driver can't help: the output's own capacitance sets that slope, and
-# the flow's repair left all 138 such pins as they were. A buffer beside the
+# drives across the 6.9 um channel sees up to 164 ps at SS against 60 (qt-14
+# tree stage, placement estimate). Buffering the net from its driver can't
+# help, because the output's own capacitance sets that slope (the flow's
+# repair leaves all 138 such pins as they are). A buffer beside the
 # input, just outside the partition, gives the input a sharp edge and leaves
 # the output only the buffer's input to drive.
 #

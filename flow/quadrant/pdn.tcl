@@ -89,10 +89,10 @@ set m8_offset [expr {fmod($m8_centre - $core_bottom + 2 * $strap_pitch, $strap_p
 utl::info FLW 963 "M6 and M8 straps: pitch $strap_pitch, offsets $m6_offset and $m8_offset"
 
 # M6 rows reach the M8 straps through narrow vertical M7 risers. M6 and M8
-# both run horizontally, so a via array along their whole overlap (qt-7)
-# left a horizontal M7 bar on every row, which no vertical M7 wire can
-# cross, and the bridge region overflowed with its vertical routing held to
-# M3 and M5.
+# both run horizontally, so a via array along their whole overlap would
+# leave a horizontal M7 bar on every row, which no vertical M7 wire can
+# cross, and the bridge region overflows with its vertical routing held to
+# M3 and M5 (qt-7).
 # Risers alternate VDD and VSS every 84 M7 tracks (5.376 um), each centred
 # on a track and taking 7 of the 84. None may lie within 0.8 um of a
 # partition's clock pin centre, which the H-tree reaches on M7.
@@ -175,11 +175,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # more of each net by either edge. The drop analysis feeds each of a
 # partition's M6 supply rows at its midpoint, which is the clock pin's
 # column, and at both its ends, and most of the partition's current enters
-# the grid at the midpoints. In qt-11 the nearest VSS riser to u_stop3's
-# clock pin stood 2.7 um away, and that stretch of 0.288 um M6 alone gave
-# about 11 mV of the 35 mV drop. The extra risers end at the partition's
-# halo, clear of the tile ports above it, and keep clear of the clock pin
-# and 0.192 um from other risers.
+# the grid at the midpoints. A riser 2.7 um from the clock pin leaves about
+# 11 mV of a 35 mV drop in that stretch of 0.288 um M6 alone (VSS at
+# u_stop3, qt-11). The extra risers end at the partition's halo, clear of
+# the tile ports above it, and keep clear of the clock pin and 0.192 um
+# from other risers.
 set close [expr {$m7_clear + 3 * $m7_width}]
 set apart [expr {$m7_width + 0.192}]
 set m7_inset 0.8
@@ -237,8 +237,8 @@ foreach inst [$block getInsts] {
 
   # risers at both edges
   # The periodic risers can leave a net's first riser 10.752 um in from an
-  # edge. In qt-14 u_stop2's first VSS risers stood 10.0 and 8.3 um in,
-  # VDD's 4.8 and 2.9 um, and VSS read 12.3 mV against VDD's 9.8.
+  # edge, and that net then drops more (u_stop2's VSS 12.3 mV with risers
+  # 10.0 and 8.3 um in, against VDD's 9.8 mV at 4.8 and 2.9 um, qt-14).
   set right [expr {[[$inst getBBox] xMax] / double($dbu)}]
   set last_riser [expr {int(floor(($right - $core_left - $m7_offset) / $m7_step))}]
   foreach {edge inward riser} [list $left 1 $first_riser $right -1 $last_riser] {

@@ -2,7 +2,7 @@
 #
 # Removes the supply nets' special wiring and pins and runs pdn.tcl again,
 # for a database whose placement and clock tree are kept while only the grid
-# changes (the M7 risers of qt-7b). The supply rails under the cells are laid
+# changes, such as the M7 risers. The supply rails under the cells are laid
 # again with the rest, so the cells' placement is untouched.
 #   QUADRANT_REPOWER_IN   database to read
 #   QUADRANT_REPOWER_OUT  database to write

@@ -2,14 +2,14 @@
 # long wires
 #
 # The repair after placement buffers for slew and capacitance on wires
-# estimated from the placement, at the platform's mean signal RC. qt-14 left
-# 1,090 top nets longer than 100 um (half-perimeter), repeaters from the
-# placement up to 160 um apart among them, and global routing put many of
-# them on M2 and M3 (46 and 36 ohm/um against the estimate's 32): its global
-# route read 381 slew pins over the limit (up to 521 ps on bridge register D
-# pins) and setup -197.9 ps, against -34.4 ps on the estimate. The repair
-# here and after the tree therefore also holds every signal wire to
-# QUADRANT_MAX_WIRE_LENGTH um between repeaters, whatever the estimate says.
+# estimated from the placement, at the platform's mean signal RC, and can
+# leave repeaters up to 160 um apart on the long top nets. Global routing
+# puts many of them on M2 and M3 (46 and 36 ohm/um against the estimate's
+# 32), where they miss slew and setup (381 slew pins over the limit and
+# setup -197.9 ps on the global route against -34.4 ps on the estimate,
+# qt-14). The repair here and after the tree therefore also holds every
+# signal wire to QUADRANT_MAX_WIRE_LENGTH um between repeaters, whatever the
+# estimate says.
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -1,13 +1,8 @@
-# Goes on with a stopped detailed routing from its last snapshot
-#
-# Run through the flow's `run` target, in the environment of the run whose
-# routing stopped (make quadrant-route-resume). It loads the newest
-# drt_iter<n>.odb that route_snapshots.tcl wrote for the present global
-# route, and then runs the flow's own detailed routing step on it, which
-# writes 5_2_route.odb as a routing from the global route would. The router
-# finds every net of the snapshot already wired: its first three iterations
-# route only unwired nets, and the later ones repair the markers.
+# Detailed routing, resumed from the newest snapshot (route_snapshots.tcl)
 
+# On a wired database the router routes only unwired nets in its first
+# three iterations and repairs markers from the fourth on, so a resume
+# costs the remaining iterations, not the routing from scratch.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set snapshot_dir $::env(RESULTS_DIR)/5_2_route_snapshots
@@ -37,8 +32,7 @@ if {$newest eq {}} {
 puts "route resume: from $newest"
 set ::env(QUADRANT_ROUTE_SNAPSHOT) $newest
 
-# load_design reads its file from the results folder, and the step's own
-# load_design then finds the design loaded
+# The flow's routing step then finds the snapshot loaded
 set relative [string range $newest [expr {[string length $::env(RESULTS_DIR)] + 1}] end]
 load_design $relative 5_1_grt.sdc
 source $::env(SCRIPTS_DIR)/detail_route.tcl

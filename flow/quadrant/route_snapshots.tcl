@@ -1,18 +1,11 @@
-# Detailed routing saves the database after each of its iterations
-#
-# The top's detailed routing takes longer than a working session on the
-# build machine, and a stop ends it without a result. With these snapshots a
-# stopped routing goes on from its last saved iteration (route_resume.tcl):
-# the router keeps every net that already has wires in its first three
-# iterations, which then route only what is missing, and from the fourth on
-# it repairs the markers as it would have.
-#
-# A routing from the global route empties 5_2_route_snapshots in the run's
-# results and writes there the checksum of 5_1_grt.odb, so that a resume
-# never takes a snapshot of another global route. Each routing writes its
-# snapshots (drt_iter<n>.odb) into a folder of its own: run0 for the one
-# from the global route, run1 and on for the resumed ones.
+# Detailed routing snapshots for a resume after a stop
 
+# The top's routing outlasts a working session on the build machine. After
+# each iteration the router writes drt_iter<n>.odb, and route_resume.tcl
+# goes on from the newest one. A routing from the global route empties the
+# folder and records the global route's checksum, so that no resume takes a
+# snapshot of another global route. Each routing writes into a folder of its
+# own (run0 from the global route, run1 and on when resumed).
 set snapshot_dir $::env(RESULTS_DIR)/5_2_route_snapshots
 if {[info exists ::env(QUADRANT_ROUTE_SNAPSHOT)]} {
     if {![file exists $snapshot_dir/source.md5]} {

@@ -159,13 +159,11 @@ foreach segment $segments {
   }
 
   # The port's buffer, or the port itself, comes off the partition's output.
-  # The port's driver is found from the port: by this stage the placement's
-  # repair may have put buffers between the partition's scan_out and the
-  # port's buffer. Those are left without loads and are removed. qt-14
-  # searched only the partition's own net, missed the port's buffer behind
-  # two of them, and moved the port to a new buffer, so that the netlist
-  # named the old net scan_out[k] and drove the port twice (sign-off's
-  # structure check, drivers).
+  # The port's driver is found from the port, because by this stage the
+  # placement's repair may have put buffers between the partition's scan_out
+  # and the port's buffer. Those are left without loads and are removed. A
+  # search of the partition's own net misses the port's buffer behind them
+  # and leaves the port driven twice (qt-14, sign-off's structure check).
   set last [lindex $stops end]
   set shift_net [output_net $block [scan_pin $block $last "scan_out\[$index\]"] "scan_${last}_$index"]
   set tail_port [scan_port $block "scan_out\[$chain\]"]

@@ -71,13 +71,13 @@ proc drives_clock {inst} {
 }
 
 # The swaps below judge a cell by the slack of the paths through its
-# outputs. The clock network is left out of them: a clock buffer's slack is
-# that of the paths it clocks, so a failing path would make its capture
-# clock faster, which costs that path. qt-16's first round did exactly that:
-# it put the H-tree's east leg into SLVT for the tile inputs into u_stop2 and
-# u_stop3, which brought those taps 30 ps earlier at SS (317.9 to 286.0 ps)
-# and the tile inputs as much later, and put 48 clock buffers and gates of
-# the bridge into RVT for hold, which made the bridge's latest registers.
+# outputs. The clock network is left out of them, because a clock buffer's
+# slack is that of the paths it clocks, so a failing path would make its
+# capture clock faster, which costs that path. An SLVT east leg for the tile
+# inputs into u_stop2 and u_stop3 brings those taps 30 ps earlier at SS
+# (317.9 to 286.0 ps) and the tile inputs as much later, and 48 bridge clock
+# cells in RVT for hold make the bridge's latest registers (qt-16, first ECO
+# round).
 proc standard_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -111,8 +111,8 @@ if {[info exists ::env(ECO_CLOCK_FLAVOUR)] && $::env(ECO_CLOCK_FLAVOUR) ne ""} {
 # slack is thin
 set hold_guard 15
 # A margin (ps, ECO_SWAP_MARGIN) takes in cells on paths that the flow's
-# extraction reads just met, since sign-off's reads a few ps worse (rs-21:
-# -0.15 ps here, -1.2 ps in sign-off).
+# extraction reads just met, since sign-off's reads a few ps worse (-0.15 ps
+# here against -1.2 ps in sign-off, rs-21).
 set swap_margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] && $::env(ECO_SWAP_MARGIN) ne "" ? $::env(ECO_SWAP_MARGIN) : 0}]
 set swapped 0
 for {set round 0} {$round < 6} {incr round} {

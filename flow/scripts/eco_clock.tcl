@@ -7,16 +7,14 @@
 # instances that it added, moved or touched, which eco_repair.tcl then
 # legalizes and whose nets it routes again.
 #
-# Why (qt-16, sign-off of its first ECO round): the tree builder left a few
-# clock nets of the bridge's tree with their driver far from its loads, or
-# one BUFx12 for loads spread over 50 um. The worst, clknet_5_5__leaf_clk_regs,
-# had its driver 24 um to the side of a 30 um column of nine leaf buffers and
-# gave them a 138.7 ps edge at SS, so that the leaf under the position_id
-# registers arrived 79 ps after its driver's input: those registers were the
-# latest of the port registers (port skew 66.1 ps against 41.65) and their
-# strap inputs took eight hold buffers, which then missed setup (-86.5 ps).
-# clknet_leaf_203_clk_regs (nine registers over 52.5 um) gave 90.3 ps at TT
-# at three register clock pins, over the 60 ps limit.
+# The tree builder can leave a clock net of the bridge's tree with its
+# driver far from its loads, or one BUFx12 for loads spread over 50 um. A
+# driver 24 um beside a 30 um column of nine leaf buffers gives them a
+# 138.7 ps edge at SS. The leaf under the position_id registers then
+# arrives 79 ps after the driver's input, which makes them the latest of the
+# port registers, and their strap inputs take eight hold buffers that miss
+# setup (-86.5 ps). Nine registers over 52.5 um on one net see 90.3 ps at
+# TT, over the 60 ps limit (qt-16, sign-off of its first ECO round).
 
 # A clock net driven by one buffer of the tree builder, with its loads
 proc eco_clock_driver {net} {
@@ -149,9 +147,9 @@ proc eco_clock_repair {limit_ps} {
 
 # Hold buffers in the fan-out of the given input ports, up to the first
 # registers, are removed, so that hold repair sizes them again for the
-# clock as it is now. With the registers' clock late, the flow's and the
-# first round's hold repair put up to eight buffers on a strap path; once
-# that clock is mended they would only cost setup.
+# clock as it is now. Hold repair against a late register clock puts up to
+# eight buffers on a strap path, which only cost setup once that clock is
+# mended.
 proc eco_remove_port_hold_buffers {patterns} {
     set block [ord::get_db_block]
     set queue {}
@@ -190,8 +188,9 @@ proc eco_remove_port_hold_buffers {patterns} {
         utl::info FLW 982 "eco_clock: no hold buffers behind [join $patterns {, }]"
         return {}
     }
-    # Removed by hand, before the incremental global routing starts: rsz's
-    # remove_buffers inside it stopped with GRT-0703 on qt-16's second round.
+    # Removed by hand, before the incremental global routing starts, because
+    # rsz's remove_buffers inside it stops with GRT-0703 (qt-16, second ECO
+    # round).
     # Each buffer's loads go over to its input net, and the buffer and its
     # output net go. The nets that stay are returned, so that they can be
     # marked for routing again once the incremental routing has started.

@@ -4,18 +4,17 @@
 # Sourced by eco_repair.tcl after its repair_timing -hold, in the same
 # session, with the routed wires' parasitics at both corners.
 #
-# Why (qt-19's tree stage, commit 6667d33): repair_timing -hold buffers a
-# net for all of its loads, so where one net feeds a short path that misses
-# hold and a long one with little setup slack, it gives up (RSZ-0064). The
-# strap inputs are such nets: the input buffer of strap_base[0] drives
-# position_id[24] directly (45.7 ps short of hold at FF, 270 ps of setup at
-# SS) and, through the adder of the stop numbers, position_id[19] (8.4 ps of
-# setup at SS). The position_id registers sit on the register tree, which is
-# deeper than the gated branch of the reference register, so their clock
-# comes 54 ps after the reference at FF (runs/README.rst, qt-19). Each
-# endpoint left failing gets a delay cell of its own, on its pin alone, one
-# cell a pass, while its setup slack keeps the given margin after the cell's
-# slow-corner delay.
+# repair_timing -hold buffers a net for all of its loads, so where one net
+# feeds a short path that misses hold and a long one with little setup
+# slack, it gives up (RSZ-0064). The strap inputs are such nets. The input
+# buffer of strap_base[0] drives position_id[24] directly (45.7 ps short of
+# hold at FF, 270 ps of setup at SS) and, through the adder of the stop
+# numbers, position_id[19] (8.4 ps of setup at SS). The position_id
+# registers sit on the register tree, which is deeper than the gated branch
+# of the reference register, so their clock comes 54 ps after the reference
+# at FF (qt-19 tree stage, runs/README.rst). Each endpoint left failing gets
+# a delay cell of its own, on its pin alone, one cell a pass, while its
+# setup slack keeps the given margin after the cell's slow-corner delay.
 
 # Hold slack and setup slack of a pin, in ps (user time units)
 proc eco_hold_pin_slack {pin kind} {

@@ -145,9 +145,9 @@ if {$repeater_length ne ""} {
     }
     figures "after the repeaters (their nets estimated)"
 }
-# Setup repair sizes gates. Cloning is left out: a clone's new nets have no
-# parasitics in this session, and in rs-19 a clone placed 50 um from its
-# driver read -69 ps once extracted, against +1 ps here.
+# Setup repair sizes gates. Cloning is left out, because a clone's new nets
+# have no parasitics in this session (a clone 50 um from its driver read
+# +1 ps here and -69 ps once extracted, rs-19).
 if {$setup_margin ne ""} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
 }
@@ -189,9 +189,9 @@ foreach inst [$block getInsts] {
 }
 # New and resized cells keep a site free on each side. One that closes a
 # gap joins two runs of abutting cells, whose pins' access the router then
-# chooses again, which we take to be why qt-11's ECO left three untouched
-# scan-enable pins in the bridge without an access point (DRT-1231),
-# though no cell within 2 um of them had changed.
+# chooses again. We take that to be why three untouched scan-enable pins in
+# the bridge had no access point after an ECO (DRT-1231, qt-11), though no
+# cell within 2 um of them had changed.
 set padding [env_or ECO_PLACEMENT_PADDING 1]
 foreach inst $changed {
     dpl::set_padding_inst $inst $padding $padding

@@ -21,14 +21,15 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop with DRT-1231 on a pin whose net the repair did not
-# touch (qt-11: scan-enable pins of bridge registers; rs-22's second round:
-# g_data_lane[1].u_datapath.out_flit[259] SE). A second detailed_route in
-# the same session after that error does not recover: in rs-22 it ran 64
-# iterations of no time at all and left 465 markers. So the step stops, and
-# its next run, a fresh session from the same repaired database, clears
-# those pins' nets first, as the pins named in 6_0_eco_route_pins.txt
-# (accumulated over the runs of one round, which the make target removes
-# when the round starts). The make target runs the step up to three times.
+# touch (scan-enable pins of bridge registers in qt-11, and
+# g_data_lane[1].u_datapath.out_flit[259] SE in rs-22's second round). A
+# second detailed_route in the same session after that error does not
+# recover (64 iterations of no time at all and 465 markers left, rs-22). So
+# the step stops, and its next run, a fresh session from the same repaired
+# database, clears those pins' nets first, as the pins named in
+# 6_0_eco_route_pins.txt (accumulated over the runs of one round, which the
+# make target removes when the round starts). The make target runs the step
+# up to three times.
 set block [ord::get_db_block]
 set pin_file $::env(RESULTS_DIR)/6_0_eco_route_pins.txt
 set cleared_pins {}

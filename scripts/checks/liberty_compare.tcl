@@ -4,8 +4,8 @@ set name liberty_view_[string tolower [expr {[info exists ::env(CHECK_CORNER)] ?
 
 # An arc of the view may differ from flat timing by this much (ps). Flat
 # timing sees the slews at the partition pins and the partition trees' real
-# load, which the view does not. A view written at another corner was off by
-# 56 to 372 ps on qt-11 with rs-18.
+# load, which the view does not. A view written at another corner is off by
+# 56 to 372 ps (qt-11 with rs-18).
 set tolerance 10
 
 set classes {
