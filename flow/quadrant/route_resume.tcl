@@ -2,7 +2,9 @@
 
 # On a wired database the router routes only unwired nets in its first
 # three iterations and repairs markers from the fourth on, so a resume
-# costs the remaining iterations, not the routing from scratch.
+# costs the remaining iterations, not the routing from scratch. A snapshot
+# that a stop cut short fails to load; remove it, and the resume takes the
+# one before.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set snapshot_dir $::env(RESULTS_DIR)/5_2_route_snapshots

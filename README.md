@@ -27,20 +27,25 @@ datapath and tile port above them.*
 
 The `ring_stop` partition is **signed off**. The quadrant is **not signed
 off**: its latest sign-off, qt-16 (commit e0ac398, on rs-23's partition),
-fails on slack and clocks, and each miss stands in signoff/pending with its
-figure and cause. Each figure in the table names the run and commit that
-made it, and runs/README.rst holds the run table and the records.
+fails on slack and clocks. Each miss of sign-off and of the project's own
+checks on that top stands in signoff/pending with its figure and cause (the
+own checks under their names, without a colon). Each figure in the table
+names the run and commit that made it, and runs/README.rst holds the run
+table and the records.
 
 The latest build is rs-26 and qt-19, `make signoff` from a clean clone of
 6667d33, taken up by hand after a session stop. The partition's three ECO
 rounds routed clean, and its sign-off passes with rs-24's figures and
 layout (rs-26). The top (qt-19) has been synthesized, placed, given its
 clock tree and routed globally on the partition's views. Its detailed
-routing has been started twice from the saved global route and ended by a
-session stop both times, the second time in its fourth iteration after
-about six hours at 14 threads, so it has no routed figure, no ECO round
-and no sign-off yet (runs/README.rst, qt-19's detailed routing at 14
-threads).
+routing takes about six hours at 14 threads on this machine, and session
+stops ended the first two attempts without a result. Since c6e5f02 the
+routing saves its database after each iteration, and `make
+quadrant-route-resume` goes on from the last one after a stop. The third
+attempt, with these snapshots, was in its fourth iteration at the time
+of this commit, with the third one's database saved (4,892 markers), so
+qt-19 still has no routed figure, no ECO round and no sign-off
+(runs/README.rst, qt-19's detailed routing with snapshots).
 
 The RTL is frozen at commit 1319810 (the specification's Die outline at RTL
 freeze). Five changes have been made since, each from a report: the
@@ -61,8 +66,8 @@ otherwise.
 | Sign-off, `quadrant` | SIGNOFF PASS | not signed off. qt-16's sign-off: slack fails (setup -86.5 ps, open; hold -0.4 ps at FF) and clocks fails (port skew 66.1 ps on the `position_id` registers, clock slew 90.3 ps at TT on 3 bridge pins); mutants and goals are open; the other checks pass (power, IR and levels in a second run with the partition's report beside it) | qt-16, e0ac398 |
 | Setup and hold, `quadrant`, routed | 0 | sign-off after the top's ECO: setup -86.5 ps at SS (163 endpoints, 3.16 ns; strap inputs through hold buffers, then tile inputs -61.3 ps), hold -0.4 ps at FF (one strap input) | qt-16, e0ac398 |
 | Setup and hold, `quadrant`, tree stage | 0 | estimated from the placement: setup +3.2 ps at SS, hold -64.7 ps at FF (`position_id[24]`); with the ECO's delay cells on the failing pins, tried on the same database, hold +0.4 ps | qt-19, 6667d33; 89e1371 |
-| Routing, `quadrant` | no overflow, no DRC marker | qt-19: global route 0 overflow (973,375 um); detailed routing left 35,375, 6,519 and 4,892 markers after its first three iterations and was ended by a session stop in the fourth. qt-16: 0 violations, sign-off DRC passes | qt-19, 6667d33; qt-16, e0ac398 |
-| Flat timing, both levels, extracted | 0 | setup -57.7 ps at SS (`strap_base[0]` into `position_id[10]`) and +146.8 ps at FF, hold -3.0 ps at SS and -8.8 ps at FF. The check judges setup and hold at each corner since f85f7cb; that version has not run on a routed top, since qt-19's routing has not ended | qt-16 with rs-23 |
+| Routing, `quadrant` | no overflow, no DRC marker | qt-19: global route 0 overflow (973,375 um); detailed routing leaves 35,375, 6,519 and 4,892 markers after its first three iterations (the same in each attempt) and has not ended inside a session. qt-16: 0 violations, sign-off DRC passes | qt-19, 6667d33; qt-16, e0ac398 |
+| Flat timing, both levels, extracted | 0 | setup -57.7 ps at SS (`strap_base[0]` into `position_id[10]`) and +146.8 ps at FF, hold -3.0 ps at SS and -8.8 ps at FF (pending: `flat_timing_ss`, `flat_timing_ff`). The check judges setup and hold at each corner since f85f7cb; that version has not run on a routed top, since qt-19's routing has not ended | qt-16 with rs-23 |
 | `scan_en` in the shift mode (own check) | every SE pin timed, no violation | partition, routed: 8,596 SE pins, setup +5,887.8 ps at SS, hold +77.0 ps at SS and +36.6 ps at FF (passes); top: not run, no routed top | rs-26 |
 | IR drop, `quadrant` | at most 1.5% at the top | sign-off passes: VDD 1.357% (9.5 mV at a bridge egress macro), VSS 1.290% (estimate, as above) | qt-16, e0ac398 |
 | Power, `quadrant` at the workload | none set | 570.6 mW at TT, each partition counted at 111.2 mW (estimate, as above) | qt-16, e0ac398 |
@@ -75,8 +80,8 @@ otherwise.
 | Hold buffers | under 10% of standard-cell area | 2.77% in the partition; 2.30% in the top, routed | rs-26; qt-16 |
 | SLVT share | at most 28% of cells | 6.1% in the partition; 8.4% in the top | rs-26; qt-16 |
 | Partition clock | insertion and skew | 273.1 ps and 54.6 ps at SS, 170.0 ps and 42.0 ps at FF (extracted; own check passes) | rs-26 |
-| Tap spread | within 15 ps at SS and FF | qt-19, tree stage (estimate): 14.4 ps at SS, 9.3 ps at FF. qt-16, extracted: 34.1 ps at SS, 6.8 ps at FF (own check fails at SS) | qt-19, 6667d33; qt-16 |
-| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 483.8 to 627.6 ps (the latest on a long leaf in the south channel), flat skew 143.8 ps; FF 399.8 ps and 98.0 ps | qt-16 with rs-23 |
+| Tap spread | within 15 ps at SS and FF | qt-19, tree stage (estimate): 14.4 ps at SS, 9.3 ps at FF. qt-16, extracted: 34.1 ps at SS, 6.8 ps at FF (own check fails at SS; pending: `clock_quadrant_ss.tap_spread`) | qt-19, 6667d33; qt-16 |
+| Insertion delay and flat skew | near 570 ps at SS, at most 595 ps; skew under 100 ps | extracted, SS: registers 483.8 to 627.6 ps (the latest on a long leaf in the south channel), flat skew 143.8 ps (pending: `clock_quadrant_ss.insertion`, `clock_quadrant_ss.skew`); FF 399.8 ps and 98.0 ps | qt-16 with rs-23 |
 | Data rate leaving any stop | at least 38.4 GB/s | 38.35 GB/s (lowest link 0.998 flit a cycle; empty slots only at start-up) | rs-26's sign-off, workload run; runs/throughput.rst |
 | Address flits leaving any stop | at least 1.0 a cycle | 0.431 (reference model's copy of the run: 0.441; best model change tried 0.932, which needs a protocol change) | rs-26's sign-off, workload run; runs/throughput.rst |
 | Bridge latency, empty queues | at most 8 cycles | 4 | rs-26's sign-off, workload run |
@@ -90,8 +95,10 @@ otherwise.
 - The quadrant is not signed off. qt-16's sign-off is the latest reading of
   the top; qt-19 has not reached its ECO round or sign-off (see Status).
   On this machine the top's detailed routing takes six hours or more at
-  14 threads, and with its ECO round and sign-off the top needs
-  ten hours or more without a stop.
+  14 threads, and its ECO round and sign-off about three more. The routing
+  now keeps its progress across a stop in its snapshots, while the ECO
+  round and the sign-off still start over after one. The resume has been
+  tried on the flow's small `gcd` design only, not yet on the top.
 - Tile inputs (setup, -61.3 ps at `u_stop3` in qt-16's sign-off): the
   quadrant's tile budget counts from the bridge's registers, whose clock
   path shares only the root pads with a partition's, so the 5% derate on
@@ -162,9 +169,9 @@ otherwise.
   iterations took 72, 121 and 108 minutes at 14 threads) and the ECO
   rounds are the largest stages. Stages that ended well on the same sources are kept, so
   a stopped build goes on where it ended.
-- CI took 38 minutes beside the top's detailed routing on 8427f52 (at
-  6 and 2 threads), against the 20-minute aim; on 13defa7, at the lowest
-  priority beside the routing on 14 threads, it took 92 minutes.
+- CI took 34 minutes on fdeecd1 (6 and 2 threads, at the lowest priority
+  beside the top's routing on 14 threads), against the 20-minute aim; on
+  13defa7, beside the same routing, it took 92 minutes.
 - The top's own logic is 2.2 times the planned 17,000 cells.
 - No release has been made: `signoff run --release` and `make handoff`
   need a signed-off quadrant, or else the best routed database once its
@@ -201,13 +208,13 @@ The test command is `make ci`. It runs the design, testbench, coverage and
 mutant checks at both levels and the reference-model tests, and beside them
 `ring_stop` through placement with its abstract, early sign-off at both
 levels, the floorplan check and the SDCs' derate check, and ends with a line
-of passed and failed steps. `make ci` on a clean clone of 8427f52, with an
+of passed and failed steps. `make ci` on a clean clone of fdeecd1, with an
 empty HOME, pytest installed as `.ci/run` does and 6 and 2 threads
-(`CI_CORES`, `CI_FLOW_CORES`), passed all ten steps in 38 minutes beside
-the top's detailed routing on 10 threads (the quadrant's function step, 14
-minutes, and the partition's placement, 24 minutes, are the longest). The
-later commits change the README, the records and the open-items list
-only.
+(`CI_CORES`, `CI_FLOW_CORES`), passed all ten steps in 34 minutes at the
+lowest priority beside the top's detailed routing on 14 threads (the
+partition's placement, 19 minutes, and the quadrant's function step, 13
+minutes, are the longest). The later commits change the README, the
+records and one comment only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (both
 timing ECOs included), runs `signoff run` at both levels and the project's own
@@ -224,6 +231,7 @@ SIGNOFF PASS. It takes several hours and runs outside CI.
 | `make ring_stop-eco2`, `ring_stop-eco3` | a second round of the same on its own extraction, then threshold swaps alone, which need no routing |
 | `make quadrant-place` | the top through detailed placement with the partition abstract |
 | `make quadrant-cts`, `quadrant-route`, `quadrant-final` | the top's H-tree and clock tree, routing and GDS |
+| `make quadrant-route-resume` | the top's detailed routing after a stop, from the database that it saved after its last iteration, then fill and GDS |
 | `make checks` | own checks on the routed databases: hold-buffer share, utilization, channels, Vt mix, clock tree, flat timing (setup and hold at SS and FF), `scan_en` timed to every SE pin in the shift mode (both levels, flat at the top), and the SDCs' derates on the typical-only register files |
 | `make bench-stall` | the three `ingress_stall` bench runs (a destination stalled behind the bridge), which stand outside the sign-off bench |
 | `make scan-shift`, `make reset-xprop`, `make scan-in-xprop` | scan flush of every chain, the four-state reset simulation (Icarus), and the four-state check that unknown partition scan inputs change no state in functional mode |
